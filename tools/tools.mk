@@ -1,0 +1,24 @@
+# Tool commands and settings
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD_GUI ?= openroad
+
+# Run the stock flow on the layout tool
+export OPENROAD_EXE := $(LAYPNR)
+export PNR_TOOL := laypnr
+
+# Have every step aim at sign-off's timing
+export PNR_AIM ?= 1
+export PNR_EFFORT ?= normal
+
+# Synthesize one level with the project's script
+# $(1) top, $(2) file list, $(3) SDC, $(4) output folder, $(5) parameters, $(6) black boxes, $(7) macro Liberty
+define synthesize
+	mkdir -p $(4)
+	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_PARAMS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
+	grep -E "^synthesis:|FLOW-040" $(4)/synth.log
+endef
