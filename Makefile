@@ -1,0 +1,91 @@
+# Tarim-WSE build
+
+PROJECT_DIR := $(CURDIR)
+export PROJECT_DIR
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+BUILD := $(PROJECT_DIR)/build
+
+include tools/tools.mk
+
+# Constraints, with a local copy until the project's own land
+SLICE_SDC ?= $(firstword $(wildcard constraints/wse_slice.func.sdc constraints/wse_slice.sdc) $(BUILD)/constraints/wse_slice.func.sdc)
+TOP_SDC ?= $(firstword $(wildcard constraints/wse.func.sdc constraints/wse.sdc) $(BUILD)/constraints/wse.func.sdc)
+export SLICE_SDC := $(abspath $(SLICE_SDC))
+export TOP_SDC := $(abspath $(TOP_SDC))
+
+SLICE_LANES ?= 128
+SLICE_FILES := $(BUILD)/wse_slice/files.f
+TOP_FILES := $(BUILD)/wse/files.f
+SLICE_LIST ?= $(SLICE_FILES)
+TOP_LIST ?= $(TOP_FILES)
+
+# Stock flow on one level, on the netlist of the project's synthesis
+define orfs
+	@results=$(BUILD)/$(1)/results/asap7/$(1)/base; \
+	if ! cmp -s $(BUILD)/$(1)/synth/$(1).v $$results/1_2_yosys.v || ! cmp -s $(3) $$results/1_2_yosys.sdc; then \
+	  echo "flow: new netlist or constraints for $(1), starting over"; \
+	  rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects; \
+	  mkdir -p $$results; \
+	  cp $(BUILD)/$(1)/synth/$(1).v $$results/1_2_yosys.v; \
+	  cp $(3) $$results/1_2_yosys.sdc; \
+	fi
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*" \
+	  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc \
+	  $(2)
+endef
+
+.PHONY: flow synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top clean-slice clean-top
+
+flow: place-top
+
+# Slice
+$(SLICE_FILES): FORCE
+	mkdir -p $(dir $@)
+	ls rtl/common/*.sv rtl/slice/*.sv 2>/dev/null | grep -v _pkg.sv > $@.body || true
+	(ls rtl/common/*_pkg.sv rtl/slice/*_pkg.sv 2>/dev/null || true; cat $@.body) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new $@.body
+
+synth-slice: $(SLICE_FILES)
+	$(call synthesize,wse_slice,$(SLICE_LIST),$(SLICE_SDC),$(BUILD)/wse_slice/synth,LANES=$(SLICE_LANES),,)
+
+floorplan-slice:
+	$(call orfs,wse_slice,floorplan,$(SLICE_SDC))
+
+place-slice:
+	$(call orfs,wse_slice,place,$(SLICE_SDC))
+
+abstract-slice: place-slice
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=slow ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_slow,$(SLICE_SDC))
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=fast ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_fast,$(SLICE_SDC))
+
+# Top
+$(TOP_FILES): FORCE
+	mkdir -p $(dir $@)
+	ls rtl/common/*.sv rtl/top/*.sv 2>/dev/null | grep -v _pkg.sv > $@.body || true
+	(ls rtl/common/*_pkg.sv rtl/top/*_pkg.sv 2>/dev/null || true; cat $@.body) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new $@.body
+
+synth-top: $(TOP_FILES)
+	$(call synthesize,wse,$(TOP_LIST),$(TOP_SDC),$(BUILD)/wse/synth,,wse_slice,$(SLICE_SLOW_LIB))
+
+floorplan-top:
+	$(call orfs,wse,floorplan,$(TOP_SDC))
+
+place-top:
+	$(call orfs,wse,place,$(TOP_SDC))
+
+clean-slice:
+	rm -rf $(BUILD)/wse_slice/results $(BUILD)/wse_slice/logs $(BUILD)/wse_slice/reports $(BUILD)/wse_slice/objects
+
+clean-top:
+	rm -rf $(BUILD)/wse/results $(BUILD)/wse/logs $(BUILD)/wse/reports $(BUILD)/wse/objects
+
+FORCE:

@@ -1,0 +1,171 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Follow a clock pin back through gates and buffers to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach input {CLK A} {
+      set found [$inst findITerm $input]
+      if {$found ne "NULL"} {
+        set iterm $found
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Find the net that a chain's first scan input should read
+proc scan_input_net {port} {
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Hang a scan output port on a net, behind any port buffer the flow added
+proc connect_scan_output {block port net} {
+  set port_net [$port getNet]
+  set target ""
+  while {1} {
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set target [$inst findITerm A]
+      set port_net [$target getNet]
+      continue
+    }
+    if {[string match TIE* $master]} {
+      $driver disconnect
+      if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+      }
+      break
+    }
+    utl::error FLW 11 "[$port getName] is driven by [$inst getName]"
+  }
+  if {$target ne ""} {
+    $target disconnect
+    $target connect $net
+  } else {
+    set old_net [$port getNet]
+    $port connect $net
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# Collect the scan flops of each clock domain with their places
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend domains $port [list $inst $x $y]
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-8s %7s  %s" chain clock flops "first, last"]
+
+# Cut each domain into vertical strips of equal count, one chain each. A
+# chain runs down the strip's west half and back up its east half, in bands
+# of 5.4 um that alternate in x, so that it starts and ends near the pins.
+foreach domain $::env(SCAN_DOMAINS) {
+  lassign [split $domain :] port first_chain chain_count
+  if {![dict exists $domains $port]} {
+    utl::error FLW 12 "no scan flops on clock $port"
+  }
+  set flops [lsort -real -index 1 [dict get $domains $port]]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order {}
+    foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {down up} {
+      set bands [dict create]
+      foreach flop $part {
+        dict lappend bands [expr {int([lindex $flop 2] / 5.4)}] $flop
+      }
+      set band_keys [lsort -integer [dict keys $bands]]
+      if {$direction eq "down"} {
+        set band_keys [lreverse $band_keys]
+      }
+      set ascending 1
+      foreach key $band_keys {
+        set band [lsort -real -index 1 [dict get $bands $key]]
+        if {!$ascending} {
+          set band [lreverse $band]
+        }
+        lappend order {*}$band
+        set ascending [expr {!$ascending}]
+      }
+    }
+
+    # Wire scan_in through every flop's SI to scan_out
+    set number [expr {$first_chain + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$number\]"]
+    set scan_out [$block findBTerm "scan_out\[$number\]"]
+    set previous [scan_input_net $scan_in]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]__scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    connect_scan_output $block $scan_out $previous
+    puts $report [format "%-6d %-8s %7d  %s, %s" $number $port [llength $order] \
+      [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+    puts "scan stitch: chain $number on $port holds [llength $order] flops"
+  }
+}
+close $report

@@ -1,0 +1,51 @@
+# Slice layout settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = wse_slice
+export DESIGN_NICKNAME = wse_slice
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Netlist, constraints and views
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/wse_slice/synth/wse_slice.v
+export SDC_FILE = $(SLICE_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+# Floorplan
+export SLICE_WIDTH ?= 162.000
+export SLICE_HEIGHT ?= 259.200
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0.540 0.540 $(shell echo "$(SLICE_WIDTH) - 0.540" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.540" | bc)
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/slice_tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export SLICE_SRAM_PATTERN = g_group\[(\d)\]\.g_block\[(\d)\]
+export SLICE_COLUMN_CHANNEL = 24.0
+export SLICE_TOP_STRIP = 6.48
+export SLICE_SRAM_GAP = 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/slice_m6_supply.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_DOMAINS = clk:0:8
+export SCAN_EXCLUDE = *stage1*
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 0
