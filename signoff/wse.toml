@@ -1,0 +1,81 @@
+# wse: implementation of the top level
+include = "signoff/wse.limits.toml"
+design = "designs/wse.json"
+patience = 2
+
+[files]
+synth = "build/wse/final/wse_synth.v"
+def = "build/wse/final/wse.def"
+gds = "build/wse/final/wse.gds"
+
+# Activation store SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
+# The hardened slice, placed four times
+[[macro]]
+name = "wse_slice"
+lef = "build/wse_slice/final/wse_slice.lef"
+gds = "build/wse_slice/final/wse_slice.gds"
+lib = { slow = "build/wse_slice/final/wse_slice_slow.lib", typical = "build/wse_slice/final/wse_slice_typical.lib", fast = "build/wse_slice/final/wse_slice_fast.lib" }
+
+# Scan ports carry no functional traffic: a fifth of the period in every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wse.sdc"]
+
+# Scan flops and chains are put in after placement; the ports stand in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Resets: each pin enters only the two-flop reset synchronizer of its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain before any flop uses it"
+
+# In scan shift the synchronizers' second stages are on the chains and take
+# scan_in through the scan flop's mux, so the raw resets reach only the
+# unscanned first stages.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan shift: the second stages shift the chain, and only the unscanned first stages see the raw resets"
+
+# Register port handshake: request and acknowledge cross as levels.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level"]
+reason = "request level of the four-phase handshake, from reg_clk into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level"]
+reason = "acknowledge level from the core back into the register side's two-flop synchronizer"
+
+# Register port data: held while the levels cross.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
+reason = "address, data and direction stay stable from before the request level rises until the acknowledge has returned; the core samples them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data stays stable from before the acknowledge level rises until the request has fallen; the register side samples it only on its synchronized acknowledge"

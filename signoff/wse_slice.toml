@@ -1,0 +1,57 @@
+# wse_slice: implementation of the partition
+include = "signoff/wse_slice.limits.toml"
+design = "designs/wse_slice.json"
+patience = 2
+
+[files]
+synth = "build/wse_slice/final/wse_slice_synth.v"
+def = "build/wse_slice/final/wse_slice.def"
+gds = "build/wse_slice/final/wse_slice.gds"
+
+# Reorder buffer SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wse_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wse_slice.sdc"]
+
+# Boundary: the slice keeps 40% of the period and the top 60%, every input
+# registered at its pin and every output from a register.
+[[timing.port]]
+name = ["in_*", "act_*", "res_*", "rel_*", "job_*", "err_*", "head", "idle", "abort_done", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# Scan ports carry no functional traffic: a fifth of the period in every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# Tester budget in scan shift: a fifth of the 5 ns period on each side.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# Drivers and loads of every port, as at the top.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops and chains are put in after placement; the ports stand in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
