@@ -1,0 +1,246 @@
+// Activation store
+
+module wse_act_store (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            s_axis_act_tvalid,
+  output logic            s_axis_act_tready,
+  input  logic [255:0]    s_axis_act_tdata,
+  input  logic            s_axis_act_tlast,
+  input  logic            job_start,
+  input  logic            job_abort,
+  input  logic            job_reuse,
+  input  logic [6:0]      job_cblocks,
+  input  logic [3:0]      act_credit,
+  output logic [3:0]      act_valid,
+  output logic [3:0][63:0] act_data,
+  output logic            loaded,
+  output logic            active_valid,
+  output logic            err_overrun
+);
+
+  // Buffer state
+  logic       active;
+  logic       swap;
+  logic       accept;
+  logic       write_beat;
+  logic [9:0] load_count;
+  logic       loaded_next;
+
+  assign swap        = job_start & !job_reuse;
+  assign accept      = s_axis_act_tvalid & s_axis_act_tready;
+  assign write_beat  = accept & !load_count[9] & !job_abort;
+  assign loaded_next = !job_abort & !swap & (loaded | (accept & s_axis_act_tlast));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active            <= 1'b0;
+      active_valid      <= 1'b0;
+      loaded            <= 1'b0;
+      load_count        <= 10'd0;
+      s_axis_act_tready <= 1'b0;
+      err_overrun       <= 1'b0;
+    end else begin
+      loaded            <= loaded_next;
+      s_axis_act_tready <= !loaded_next;
+      err_overrun       <= accept & load_count[9] & !job_abort;
+      if (swap) begin
+        active       <= !active;
+        active_valid <= 1'b1;
+      end
+      if (job_abort || swap || (accept && s_axis_act_tlast)) begin
+        load_count <= 10'd0;
+      end else if (write_beat) begin
+        load_count <= load_count + 10'd1;
+      end
+    end
+  end
+
+  // Write data next to each buffer's SRAMs
+  // Beat i goes to SRAM pair i mod 2 of the inactive buffer at address i/2,
+  // activations 16i to 16i+7 to the even SRAM of the pair.
+  logic [255:0] write_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic         write_clk;
+    logic [255:0] data;
+
+    wse_clock_gate u_write_gate (
+      .clk          (clk),
+      .enable       (write_beat & (active != 1'(b))),
+      .reset_active (!rst_n),
+      .test_enable  (scan_en),
+      .gated_clk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      data <= s_axis_act_tdata;
+    end
+
+    assign write_data[b] = data;
+  end
+
+  // Quiet period after a start or an abort
+  logic [3:0] quiet;
+  logic       restart;
+  logic       streaming;
+  logic [6:0] cblocks;
+  logic [1:0] phase;
+
+  assign restart = job_start | job_abort | (quiet != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet     <= 4'd0;
+      streaming <= 1'b0;
+      phase     <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+      if (job_start || job_abort) begin
+        quiet <= 4'd8;
+      end else if (quiet != 4'd0) begin
+        quiet <= quiet - 4'd1;
+      end
+      if (job_abort) begin
+        streaming <= 1'b0;
+      end else if (job_start) begin
+        streaming <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      cblocks <= job_cblocks;
+    end
+  end
+
+  // Read streams
+  logic [3:0]      issue;
+  logic [3:0][7:0] read_address;
+  logic [3:0]      word_valid;
+  logic [127:0]    word_data [4];
+  logic [3:0]      credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 4'd0;
+    end else begin
+      credit_return <= act_credit;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    wse_act_stream #(
+      .SLICE (2'(s))
+    ) u_stream (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .restart       (restart),
+      .enable        (streaming & !restart),
+      .cblocks       (cblocks),
+      .phase         (phase),
+      .issue         (issue[s]),
+      .address       (read_address[s]),
+      .word_valid    (word_valid[s]),
+      .word_data     (word_data[s]),
+      .credit_return (credit_return[s]),
+      .act_valid     (act_valid[s]),
+      .act_data      (act_data[s])
+    );
+  end
+
+  // SRAM input registers
+  // Position j of the active buffer serves stream (j - phase) mod 4 in this
+  // cycle. Its word reaches the position's output register three edges later.
+  logic [7:0]      sram_ce;
+  logic [7:0]      sram_we;
+  logic [7:0][7:0] sram_address;
+  logic [3:0]      read_stage1;
+  logic [3:0]      read_stage2;
+  logic [3:0]      read_stage3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce     <= 8'd0;
+      sram_we     <= 8'd0;
+      read_stage1 <= 4'd0;
+      read_stage2 <= 4'd0;
+      read_stage3 <= 4'd0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if ((k / 4) == int'(active)) begin
+          sram_ce[k] <= issue[2'(k) - phase];
+          sram_we[k] <= 1'b0;
+        end else begin
+          sram_ce[k] <= write_beat & (load_count[0] == 1'((k % 4) / 2));
+          sram_we[k] <= 1'b1;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        read_stage1[j] <= issue[2'(j) - phase];
+      end
+      read_stage2 <= read_stage1;
+      read_stage3 <= read_stage2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if ((k / 4) == int'(active)) begin
+        sram_address[k] <= read_address[2'(k) - phase];
+      end else begin
+        sram_address[k] <= load_count[8:1];
+      end
+    end
+  end
+
+  // SRAMs and their output registers
+  logic [127:0] read_data [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_sram
+    logic [127:0] sram_rdata;
+    logic         read_clk;
+    logic [127:0] data;
+
+    wse_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (sram_ce[k]),
+      .we    (sram_we[k]),
+      .addr  (sram_address[k]),
+      .wdata (write_data[k / 4][128 * ((k % 4) % 2) +: 128]),
+      .rdata (sram_rdata)
+    );
+
+    // The SRAM output goes straight into this register
+    wse_clock_gate u_read_gate (
+      .clk          (clk),
+      .enable       (read_stage2[k % 4] & (active == 1'(k / 4))),
+      .reset_active (!rst_n),
+      .test_enable  (scan_en),
+      .gated_clk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data <= sram_rdata;
+    end
+
+    assign read_data[k] = data;
+  end
+
+  // Rotate the words to their streams
+  // A word read for stream s in phase f lands in phase f + 3, so it sits at
+  // position s + phase + 1 of the active buffer.
+  logic [3:0][1:0] source;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      source[s]     = 2'(s) + phase + 2'd1;
+      word_valid[s] = read_stage3[source[s]];
+      word_data[s]  = read_data[{active, source[s]}];
+    end
+  end
+
+endmodule
