@@ -4,13 +4,15 @@ design = "designs/wse.json"
 patience = 2
 
 [files]
-synth = "build/wse/final/wse_synth.v"
+synth = "build/wse/synth/wse.v"
 def = "build/wse/final/wse.def"
 gds = "build/wse/final/wse.gds"
 
-# Activation store SRAMs
+# Activation store SRAMs, simulated with the project's model: the kit's drives
+# X on the read port in cycles without an access.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 # The hardened slice, placed four times
 [[macro]]
@@ -61,21 +63,21 @@ reason = "scan shift: the second stages shift the chain, and only the unscanned 
 # Register port handshake: request and acknowledge cross as levels.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req_level"]
-reason = "request level of the four-phase handshake, from reg_clk into the core's two-flop synchronizer"
+from = ["u_regs.port_request*"]
+reason = "request level of the four-phase handshake, from reg_clk into the core's two-flop synchronizer u_regs.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack_level"]
-reason = "acknowledge level from the core back into the register side's two-flop synchronizer"
+from = ["u_regs.core_ack*"]
+reason = "acknowledge level from the core back into the register side's two-flop synchronizer u_regs.u_ack_sync"
 
 # Register port data: held while the levels cross.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
-reason = "address, data and direction stay stable from before the request level rises until the acknowledge has returned; the core samples them only on its synchronized request"
+from = ["u_regs.port_write*", "u_regs.port_offset*", "u_regs.port_wdata*"]
+reason = "direction, address and data are loaded when a request starts and held until the acknowledge has returned; the core uses them only in the access cycle, which follows from its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "read data stays stable from before the acknowledge level rises until the request has fallen; the register side samples it only on its synchronized acknowledge"
+from = ["u_regs.core_rdata*"]
+reason = "read data is loaded in the core's access cycle and held until the next access; the register side loads csr_rdata only when its synchronized acknowledge is high"

@@ -4,13 +4,15 @@ design = "designs/wse_slice.json"
 patience = 2
 
 [files]
-synth = "build/wse_slice/final/wse_slice_synth.v"
+synth = "build/wse_slice/synth/wse_slice.v"
 def = "build/wse_slice/final/wse_slice.def"
 gds = "build/wse_slice/final/wse_slice.gds"
 
-# Reorder buffer SRAMs
+# Reorder buffer SRAMs, simulated with the project's model: the kit's drives
+# X on the read port in cycles without an access.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 # Modes
 [[mode]]
