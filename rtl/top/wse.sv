@@ -58,10 +58,15 @@ module wse (
 
   // Resets
   // Each reset enters a synchronizer in its own domain. The core reset then
-  // passes one register for the top's units and another for the slices,
-  // which register it once more.
+  // passes one register per unit of the top and one per slice, which
+  // registers it once more, so that no single net reaches every flop.
   logic       core_rst_sync_n;
-  logic       core_rst_n;
+  logic [3:0] rx_rst_n;
+  logic       switch_rst_n;
+  logic       credit_rst_n;
+  logic       act_rst_n;
+  logic       result_rst_n;
+  logic       regs_rst_n;
   logic [3:0] slice_rst_n;
   logic       reg_rst_sync_n;
 
@@ -78,8 +83,13 @@ module wse (
   );
 
   always_ff @(posedge clk) begin
-    core_rst_n  <= core_rst_sync_n;
-    slice_rst_n <= {4{core_rst_sync_n}};
+    rx_rst_n     <= {4{core_rst_sync_n}};
+    switch_rst_n <= core_rst_sync_n;
+    credit_rst_n <= core_rst_sync_n;
+    act_rst_n    <= core_rst_sync_n;
+    result_rst_n <= core_rst_sync_n;
+    regs_rst_n   <= core_rst_sync_n;
+    slice_rst_n  <= {4{core_rst_sync_n}};
   end
 
   // Scan chains are stitched after placement
@@ -120,9 +130,12 @@ module wse (
   assign d2d3_crd_init  = crd_init[3];
 
   // Job state
-  logic            job_running;
-  logic            job_start;
-  logic            job_abort;
+  logic [3:0]      rx_job_running;
+  logic [3:0]      rx_job_abort;
+  logic            switch_job_abort;
+  logic            credit_job_abort;
+  logic            act_job_start;
+  logic            act_job_abort;
   logic            job_reuse;
   logic [6:0]      job_cblocks;
   logic [3:0]      slice_job_start;
@@ -154,11 +167,11 @@ module wse (
   logic [3:0][1:0]   err_stack;
 
   // Receive paths
-  logic [3:0][3:0]   offer;
-  logic [3:0]        offer_first;
-  logic [3:0]        offer_last;
+  logic [3:0][3:0]   request_set;
+  logic [3:0]        grant;
+  logic [3:0][3:0]   send;
+  logic [3:0]        send_last;
   logic [3:0][511:0] head_data;
-  logic [3:0]        taken;
   logic [3:0][3:0]   cut;
   logic [3:0]        rx_slot_range;
   logic [3:0]        rx_slot_owner;
@@ -173,7 +186,7 @@ module wse (
       .STACK (2'(p))
     ) u_rx (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (rx_rst_n[p]),
       .scan_en        (scan_en),
       .rx_valid       (rx_valid[p]),
       .rx_ready       (rx_ready[p]),
@@ -185,13 +198,13 @@ module wse (
       .credit_valid   (credit_valid[p]),
       .credit_slot    (credit_slot),
       .credit_init    (credit_init[p]),
-      .job_running    (job_running),
-      .job_abort      (job_abort),
-      .offer          (offer[p]),
-      .offer_first    (offer_first[p]),
-      .offer_last     (offer_last[p]),
+      .job_running    (rx_job_running[p]),
+      .job_abort      (rx_job_abort[p]),
+      .request_set    (request_set[p]),
+      .grant          (grant[p]),
+      .send           (send[p]),
+      .send_last      (send_last[p]),
       .head_data      (head_data[p]),
-      .taken          (taken[p]),
       .cut            (cut[p]),
       .err_slot_range (rx_slot_range[p]),
       .err_slot_owner (rx_slot_owner[p]),
@@ -203,13 +216,14 @@ module wse (
   // Tile switch
   wse_switch u_switch (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .offer       (offer),
-    .offer_first (offer_first),
-    .offer_last  (offer_last),
+    .rst_n       (switch_rst_n),
+    .job_abort   (switch_job_abort),
+    .request_set (request_set),
+    .send        (send),
+    .send_last   (send_last),
     .cut         (cut),
     .head_data   (head_data),
-    .taken       (taken),
+    .grant       (grant),
     .in_valid    (in_valid),
     .in_first    (in_first),
     .in_cut      (in_cut),
@@ -222,8 +236,8 @@ module wse (
 
   wse_credit u_credit (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .job_abort    (job_abort),
+    .rst_n        (credit_rst_n),
+    .job_abort    (credit_job_abort),
     .rel_valid    (rel_valid),
     .rel_slot     (rel_slot),
     .abort_done   (abort_done),
@@ -241,14 +255,14 @@ module wse (
 
   wse_act_store u_act_store (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (act_rst_n),
     .scan_en           (scan_en),
     .s_axis_act_tvalid (s_axis_act_tvalid),
     .s_axis_act_tready (s_axis_act_tready),
     .s_axis_act_tdata  (s_axis_act_tdata),
     .s_axis_act_tlast  (s_axis_act_tlast),
-    .job_start         (job_start),
-    .job_abort         (job_abort),
+    .job_start         (act_job_start),
+    .job_abort         (act_job_abort),
     .job_reuse         (job_reuse),
     .job_cblocks       (job_cblocks),
     .act_credit        (act_credit),
@@ -264,7 +278,7 @@ module wse (
 
   wse_result u_result (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (result_rst_n),
     .scan_en           (scan_en),
     .res_valid         (res_valid),
     .res_data          (res_data),
@@ -285,7 +299,7 @@ module wse (
     .LANES (LANES)
   ) u_regs (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (regs_rst_n),
     .reg_clk             (reg_clk),
     .reg_rst_n           (reg_rst_sync_n),
     .csr_req             (csr_req),
@@ -311,9 +325,12 @@ module wse (
     .aborting            (aborting),
     .granting            (granting),
     .res_empty           (res_empty),
-    .job_running         (job_running),
-    .job_start           (job_start),
-    .job_abort           (job_abort),
+    .rx_job_running      (rx_job_running),
+    .rx_job_abort        (rx_job_abort),
+    .switch_job_abort    (switch_job_abort),
+    .credit_job_abort    (credit_job_abort),
+    .act_job_start       (act_job_start),
+    .act_job_abort       (act_job_abort),
     .job_reuse           (job_reuse),
     .job_cblocks         (job_cblocks),
     .slice_job_start     (slice_job_start),

@@ -21,17 +21,43 @@ module wse_act_store (
 );
 
   // Buffer state
+  // The buffer select has three copies: one for control, one per buffer's
+  // write gate and one for the read data mux, which loads it heavily.
   logic       active;
+  logic       read_upper;
+  logic [1:0] write_buffer;
   logic       swap;
   logic       accept;
   logic       write_beat;
   logic [9:0] load_count;
+  logic [9:0] count_on_accept;
   logic       loaded_next;
 
   assign swap        = job_start & !job_reuse;
   assign accept      = s_axis_act_tvalid & s_axis_act_tready;
   assign write_beat  = accept & !load_count[9] & !job_abort;
   assign loaded_next = !job_abort & !swap & (loaded | (accept & s_axis_act_tlast));
+
+  // Prepare the count of an accepted beat, so that the late accept only loads it
+  always_comb begin
+    if (s_axis_act_tlast) begin
+      count_on_accept = 10'd0;
+    end else if (load_count[9]) begin
+      count_on_accept = load_count;
+    end else begin
+      count_on_accept = load_count + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_upper   <= 1'b0;
+      write_buffer <= 2'b10;
+    end else if (swap) begin
+      read_upper   <= !read_upper;
+      write_buffer <= ~write_buffer;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,10 +75,10 @@ module wse_act_store (
         active       <= !active;
         active_valid <= 1'b1;
       end
-      if (job_abort || swap || (accept && s_axis_act_tlast)) begin
+      if (job_abort || swap) begin
         load_count <= 10'd0;
-      end else if (write_beat) begin
-        load_count <= load_count + 10'd1;
+      end else if (accept) begin
+        load_count <= count_on_accept;
       end
     end
   end
@@ -68,7 +94,7 @@ module wse_act_store (
 
     wse_clock_gate u_write_gate (
       .clk          (clk),
-      .enable       (write_beat & (active != 1'(b))),
+      .enable       (write_beat & write_buffer[b]),
       .reset_active (!rst_n),
       .test_enable  (scan_en),
       .gated_clk    (write_clk)
@@ -82,25 +108,32 @@ module wse_act_store (
   end
 
   // Quiet period after a start or an abort
+  // Sends stop in the cycle of the pulse itself. The streams then clear
+  // their state for eight cycles from a flag of its own, to keep the counter
+  // off that wide clear.
   logic [3:0] quiet;
-  logic       restart;
+  logic       quiet_active;
   logic       streaming;
-  logic [6:0] cblocks;
+  logic       stream_enable;
   logic [1:0] phase;
+  logic [6:0] cblocks;
 
-  assign restart = job_start | job_abort | (quiet != 4'd0);
+  assign stream_enable = streaming & !job_start & !job_abort & !quiet_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet     <= 4'd0;
-      streaming <= 1'b0;
-      phase     <= 2'd0;
+      quiet        <= 4'd0;
+      quiet_active <= 1'b0;
+      streaming    <= 1'b0;
+      phase        <= 2'd0;
     end else begin
       phase <= phase + 2'd1;
       if (job_start || job_abort) begin
-        quiet <= 4'd8;
+        quiet        <= 4'd8;
+        quiet_active <= 1'b1;
       end else if (quiet != 4'd0) begin
-        quiet <= quiet - 4'd1;
+        quiet        <= quiet - 4'd1;
+        quiet_active <= quiet != 4'd1;
       end
       if (job_abort) begin
         streaming <= 1'b0;
@@ -119,9 +152,9 @@ module wse_act_store (
   // Read streams
   logic [3:0]      issue;
   logic [3:0][7:0] read_address;
-  logic [3:0]      word_valid;
-  logic [127:0]    word_data [4];
-  logic [3:0]      credit_return;
+  logic [3:0]        word_valid;
+  logic [3:0][127:0] position_data;
+  logic [3:0]        credit_return;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,14 +171,13 @@ module wse_act_store (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .restart       (restart),
-      .enable        (streaming & !restart),
+      .restart       (quiet_active),
+      .enable        (stream_enable),
       .cblocks       (cblocks),
-      .phase         (phase),
       .issue         (issue[s]),
       .address       (read_address[s]),
       .word_valid    (word_valid[s]),
-      .word_data     (word_data[s]),
+      .position_data (position_data),
       .credit_return (credit_return[s]),
       .act_valid     (act_valid[s]),
       .act_data      (act_data[s])
@@ -230,16 +262,18 @@ module wse_act_store (
     assign read_data[k] = data;
   end
 
-  // Rotate the words to their streams
+  // Hand the landed words to their streams
   // A word read for stream s in phase f lands in phase f + 3, so it sits at
   // position s + phase + 1 of the active buffer.
   logic [3:0][1:0] source;
 
   always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      position_data[j] = read_upper ? read_data[4 + j] : read_data[j];
+    end
     for (int s = 0; s < 4; s++) begin
       source[s]     = 2'(s) + phase + 2'd1;
       word_valid[s] = read_stage3[source[s]];
-      word_data[s]  = read_data[{active, source[s]}];
     end
   end
 

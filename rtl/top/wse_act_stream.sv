@@ -9,11 +9,10 @@ module wse_act_stream #(
   input  logic         restart,
   input  logic         enable,
   input  logic [6:0]   cblocks,
-  input  logic [1:0]   phase,
   output logic         issue,
   output logic [7:0]   address,
   input  logic         word_valid,
-  input  logic [127:0] word_data,
+  input  logic [3:0][127:0] position_data,
   input  logic         credit_return,
   output logic         act_valid,
   output logic [63:0]  act_data
@@ -23,6 +22,16 @@ module wse_act_stream #(
   logic [5:0] block;
   logic [3:0] word;
   logic [2:0] reserved;
+  logic [1:0] phase;
+
+  // Keep a copy of the store's rotation phase, which runs from reset alike
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   // The rotation offers this stream SRAM (SLICE + phase) mod 4, and word w
   // lies in SRAM w mod 4. Four words of room, freed as each word starts to
@@ -44,6 +53,8 @@ module wse_act_stream #(
   end
 
   // Word FIFO
+  // Words arrive in order and word w comes from SRAM w mod 4, so entry i is
+  // only ever written from position i of the active buffer.
   logic [127:0] entry_data [4];
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
@@ -71,7 +82,7 @@ module wse_act_stream #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= word_data;
+      data <= position_data[i];
     end
 
     assign entry_data[i] = data;
@@ -134,6 +145,7 @@ module wse_act_stream #(
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count < 3'd4));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (write_pointer == 2'(SLICE + phase + 2'd1)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credits == 4'd8 && credit_return && !restart));
 
 endmodule

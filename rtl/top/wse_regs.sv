@@ -30,9 +30,12 @@ module wse_regs #(
   input  logic            aborting,
   input  logic            granting,
   input  logic            res_empty,
-  output logic            job_running,
-  output logic            job_start,
-  output logic            job_abort,
+  output logic [3:0]      rx_job_running,
+  output logic [3:0]      rx_job_abort,
+  output logic            switch_job_abort,
+  output logic            credit_job_abort,
+  output logic            act_job_start,
+  output logic            act_job_abort,
   output logic            job_reuse,
   output logic [6:0]      job_cblocks,
   output logic [3:0]      slice_job_start,
@@ -180,19 +183,35 @@ module wse_regs #(
   assign start_accept  = start_request & start_allowed;
   assign start_refused = start_request & !start_allowed;
 
+  // Job state, with a copy of each pulse and level for every unit
+  logic job_running;
+  logic job_start;
+  logic job_abort;
+  logic running_next;
+
+  assign running_next = !abort_accept & (job_running | start_accept);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_running <= 1'b0;
-      job_start   <= 1'b0;
-      job_abort   <= 1'b0;
+      job_running      <= 1'b0;
+      rx_job_running   <= 4'd0;
+      job_start        <= 1'b0;
+      job_abort        <= 1'b0;
+      rx_job_abort     <= 4'd0;
+      switch_job_abort <= 1'b0;
+      credit_job_abort <= 1'b0;
+      act_job_start    <= 1'b0;
+      act_job_abort    <= 1'b0;
     end else begin
-      job_start <= start_accept;
-      job_abort <= abort_accept;
-      if (abort_accept) begin
-        job_running <= 1'b0;
-      end else if (start_accept) begin
-        job_running <= 1'b1;
-      end
+      job_running      <= running_next;
+      rx_job_running   <= {4{running_next}};
+      job_start        <= start_accept;
+      job_abort        <= abort_accept;
+      rx_job_abort     <= {4{abort_accept}};
+      switch_job_abort <= abort_accept;
+      credit_job_abort <= abort_accept;
+      act_job_start    <= start_accept;
+      act_job_abort    <= abort_accept;
     end
   end
 
@@ -232,18 +251,25 @@ module wse_regs #(
   logic [5:0]  job_set;
   logic [23:0] tile_clear;
   logic [5:0]  job_clear;
+  logic [3:0][3:0] stack_match;
+
+  // Decode the stack of each slice error, [stack][slice]
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        stack_match[p][s] = stack_q[s] == 2'(p);
+      end
+    end
+  end
 
   always_comb begin
-    tile_set = 24'd0;
     for (int p = 0; p < 4; p++) begin
       tile_set[p]      = rx_slot_range[p];
       tile_set[4 + p]  = rx_slot_owner[p];
       tile_set[8 + p]  = rx_framing[p];
-    end
-    for (int s = 0; s < 4; s++) begin
-      tile_set[12 + int'(stack_q[s])] = tile_set[12 + int'(stack_q[s])] | held_q[s];
-      tile_set[16 + int'(stack_q[s])] = tile_set[16 + int'(stack_q[s])] | below_q[s];
-      tile_set[20 + int'(stack_q[s])] = tile_set[20 + int'(stack_q[s])] | dup_q[s];
+      tile_set[12 + p] = |(held_q & stack_match[p]);
+      tile_set[16 + p] = |(below_q & stack_match[p]);
+      tile_set[20 + p] = |(dup_q & stack_match[p]);
     end
   end
 

@@ -137,10 +137,29 @@ module wse_result (
   end
 
   // Output register
-  logic output_clk;
-  logic chosen_line;
+  // Each slice's oldest line is picked by its own read pointer, in parallel
+  // with the arbiter, which then selects among four.
+  logic              output_clk;
+  logic [3:0][255:0] head_line;
+  logic [3:0][15:0]  head_row_block;
+  logic [3:0]        head_last;
+  logic [255:0]      chosen_data;
+  logic [15:0]       chosen_row_block;
+  logic              chosen_last;
 
-  assign chosen_line = read_line[chosen_index];
+  always_comb begin
+    chosen_data      = '0;
+    chosen_row_block = '0;
+    chosen_last      = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      head_line[s]      = line_data[s][read_line[s]];
+      head_row_block[s] = line_row_block[s][read_line[s]];
+      head_last[s]      = line_last[s][read_line[s]];
+      chosen_data       = chosen_data | ({256{chosen[s]}} & head_line[s]);
+      chosen_row_block  = chosen_row_block | ({16{chosen[s]}} & head_row_block[s]);
+      chosen_last       = chosen_last | (chosen[s] & head_last[s]);
+    end
+  end
 
   wse_clock_gate u_output_gate (
     .clk          (clk),
@@ -150,25 +169,30 @@ module wse_result (
     .gated_clk    (output_clk)
   );
 
+  // Load the sidebands through the gate so that tready drives few enables
   always_ff @(posedge output_clk) begin
-    m_axis_res_tdata <= line_data[chosen_index][chosen_line];
+    m_axis_res_tdata <= chosen_data;
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      m_axis_res_tlast <= 1'b0;
+      m_axis_res_tid   <= 2'd0;
+      m_axis_res_tuser <= 16'd0;
+      pointer          <= 2'd0;
+    end else begin
+      m_axis_res_tlast <= chosen_last;
+      m_axis_res_tid   <= chosen_index;
+      m_axis_res_tuser <= chosen_row_block;
+      pointer          <= chosen_index + 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_res_tvalid <= 1'b0;
-      m_axis_res_tlast  <= 1'b0;
-      m_axis_res_tid    <= 2'd0;
-      m_axis_res_tuser  <= 16'd0;
-      pointer           <= 2'd0;
     end else if (load) begin
       m_axis_res_tvalid <= |candidate;
-      if (|candidate) begin
-        m_axis_res_tlast <= line_last[chosen_index][chosen_line];
-        m_axis_res_tid   <= chosen_index;
-        m_axis_res_tuser <= line_row_block[chosen_index][chosen_line];
-        pointer          <= chosen_index + 2'd1;
-      end
     end
   end
 

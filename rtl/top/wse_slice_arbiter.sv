@@ -3,28 +3,38 @@
 module wse_slice_arbiter (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic [3:0] offer,
-  input  logic [3:0] offer_first,
-  input  logic [3:0] offer_last,
+  input  logic       job_abort,
+  input  logic [3:0] request_set,
+  input  logic [3:0] send,
+  input  logic [3:0] send_last,
   input  logic [3:0] cut,
+  output logic [3:0] grant,
   output logic [3:0] select
 );
 
-  // Grant flops
+  // Request and grant flops
+  logic [3:0] request;
   logic       busy;
   logic [3:0] owner;
 
-  logic [3:0] request;
   logic [3:0] winner;
   logic       owner_ends;
 
-  // Pick the lowest numbered stack with a beat 0
-  assign request = offer & offer_first;
-  assign winner  = request & ~(request - 4'd1);
+  // Grant the lowest numbered stack waiting with a beat 0
+  assign winner = request & ~(request - 4'd1);
+  assign grant  = (busy || job_abort) ? 4'd0 : winner;
 
-  // Hold the owner for the whole tile
-  assign select     = busy ? (owner & offer) : winner;
-  assign owner_ends = |(owner & ((select & offer_last) | cut));
+  // The owner keeps the data path for the rest of its tile
+  assign select     = busy ? owner : grant;
+  assign owner_ends = |(owner & ((send & send_last) | cut));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_abort) begin
+      request <= 4'd0;
+    end else begin
+      request <= (request & ~grant) | request_set;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,14 +45,14 @@ module wse_slice_arbiter (
         busy  <= 1'b0;
         owner <= 4'd0;
       end
-    end else if (|winner) begin
+    end else if (|grant) begin
       busy  <= 1'b1;
-      owner <= winner;
+      owner <= grant;
     end
   end
 
-  // Only the owner can cut its tile
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (cut & ~owner) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(select));
+  // Only the owner sends or cuts, and a stack never asks twice
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((send | cut) & ~owner) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (request_set & request) == 4'd0);
 
 endmodule

@@ -1,30 +1,34 @@
 // Tile switch
 
 module wse_switch (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [3:0][3:0]  offer,
-  input  logic [3:0]       offer_first,
-  input  logic [3:0]       offer_last,
-  input  logic [3:0][3:0]  cut,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              job_abort,
+  input  logic [3:0][3:0]   request_set,
+  input  logic [3:0][3:0]   send,
+  input  logic [3:0]        send_last,
+  input  logic [3:0][3:0]   cut,
   input  logic [3:0][511:0] head_data,
-  output logic [3:0]       taken,
-  output logic [3:0]       in_valid,
-  output logic [3:0]       in_first,
-  output logic [3:0]       in_cut,
+  output logic [3:0]        grant,
+  output logic [3:0]        in_valid,
+  output logic [3:0]        in_first,
+  output logic [3:0]        in_cut,
   output logic [3:0][511:0] in_data
 );
 
-  // Offers and cuts are indexed [stack][slice], selects [slice][stack]
-  logic [3:0][3:0] select;
-  logic [3:0][3:0] slice_offer;
+  // Stack signals are indexed [stack][slice], arbiter signals [slice][stack]
+  logic [3:0][3:0] slice_request;
+  logic [3:0][3:0] slice_send;
   logic [3:0][3:0] slice_cut;
+  logic [3:0][3:0] slice_grant;
+  logic [3:0][3:0] select;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 4; p++) begin
-        slice_offer[s][p] = offer[p][s];
-        slice_cut[s][p]   = cut[p][s];
+        slice_request[s][p] = request_set[p][s];
+        slice_send[s][p]    = send[p][s];
+        slice_cut[s][p]     = cut[p][s];
       end
     end
   end
@@ -34,17 +38,20 @@ module wse_switch (
     wse_slice_arbiter u_arbiter (
       .clk         (clk),
       .rst_n       (rst_n),
-      .offer       (slice_offer[s]),
-      .offer_first (offer_first),
-      .offer_last  (offer_last),
+      .job_abort   (job_abort),
+      .request_set (slice_request[s]),
+      .send        (slice_send[s]),
+      .send_last   (send_last),
       .cut         (slice_cut[s]),
+      .grant       (slice_grant[s]),
       .select      (select[s])
     );
   end
 
+  // A stack waits for one slice at a time
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      taken[p] = select[0][p] | select[1][p] | select[2][p] | select[3][p];
+      grant[p] = slice_grant[0][p] | slice_grant[1][p] | slice_grant[2][p] | slice_grant[3][p];
     end
   end
 
@@ -56,14 +63,14 @@ module wse_switch (
       in_cut   <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        in_valid[s] <= |select[s];
-        in_first[s] <= |(select[s] & offer_first);
+        in_valid[s] <= (|slice_grant[s]) | (|(select[s] & slice_send[s]));
+        in_first[s] <= |slice_grant[s];
         in_cut[s]   <= |slice_cut[s];
       end
     end
   end
 
-  // Data carries no reset and loads zero when no stack is selected
+  // Data carries no reset and follows the selected stack in every cycle
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       in_data[s] <= ({512{select[s][0]}} & head_data[0])
