@@ -262,7 +262,7 @@ module wse_top_tb;
     if (u_dut.aborting) begin
       aborting_seen <= 1;
     end
-    if (u_dut.job_abort) begin
+    if (u_dut.u_regs.job_abort) begin
       abort_cycle   <= cycle;
       watch_returns <= 1;
       if (stop_stacks_on_abort) begin
@@ -435,14 +435,20 @@ module wse_top_tb;
     u_stack3.add_special(2, 3, 20, 1);
     u_stack3.add_tile(2, 16'(sequence_counter[2] / 3), 16'(sequence_counter[2]));
     sequence_counter[2]++;
+    u_stack0.add_special(3, 0, 1, 1);
+    u_stack0.add_special(3, 4, 2, 1);
+    u_stack0.add_tile(3, 16'(sequence_counter[3] / 3), 16'(sequence_counter[3]));
+    sequence_counter[3]++;
     wait (queued_tiles() == 0);
     wait_cycles(100);
     csr_read(8'h0C, value);
-    check(value == 32'h0000_0842, $sformatf("ERR_TILE reads %h", value));
+    check(value == 32'h0000_0942, $sformatf("ERR_TILE reads %h", value));
     check(u_dut.u_slice2.tiles_cut == 1, "the short tile is cut at slice 2");
+    check(u_dut.u_slice3.tiles_cut == 2, "two short tiles are cut at slice 3");
+    check(tiles_received() == 134, $sformatf("tiles received after the errors %0d", tiles_received()));
     csr_write(8'h0C, 32'h0000_0040);
     csr_read(8'h0C, value);
-    check(value == 32'h0000_0802, $sformatf("ERR_TILE after clearing one bit reads %h", value));
+    check(value == 32'h0000_0902, $sformatf("ERR_TILE after clearing one bit reads %h", value));
     csr_write(8'h0C, 32'h00FF_FFFF);
 
     // Results drain
