@@ -3,6 +3,10 @@ include = "signoff/wse.limits.toml"
 design = "designs/wse.json"
 patience = 2
 
+# Folder of the slice's final views; an early run may point it at trial views.
+[vars]
+slice_views = "build/wse_slice/final"
+
 [files]
 synth = "build/wse/synth/wse.v"
 def = "build/wse/final/wse.def"
@@ -17,9 +21,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # The hardened slice, placed four times
 [[macro]]
 name = "wse_slice"
-lef = "build/wse_slice/final/wse_slice.lef"
-gds = "build/wse_slice/final/wse_slice.gds"
-lib = { slow = "build/wse_slice/final/wse_slice_slow.lib", typical = "build/wse_slice/final/wse_slice_typical.lib", fast = "build/wse_slice/final/wse_slice_fast.lib" }
+lef = "$slice_views/wse_slice.lef"
+gds = "$slice_views/wse_slice.gds"
+lib = { slow = "$slice_views/wse_slice_slow.lib", typical = "$slice_views/wse_slice_typical.lib", fast = "$slice_views/wse_slice_fast.lib" }
 
 # Scan ports carry no functional traffic: a fifth of the period in every mode.
 [[timing.port]]
