@@ -150,8 +150,8 @@ module wse_act_store (
   end
 
   // Read streams
-  logic [3:0]      issue;
-  logic [3:0][7:0] read_address;
+  logic [3:0]        issue;
+  logic [3:0][7:0]   read_address;
   logic [3:0]        word_valid;
   logic [3:0][127:0] position_data;
   logic [3:0]        credit_return;

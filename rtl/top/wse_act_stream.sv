@@ -3,19 +3,19 @@
 module wse_act_stream #(
   parameter logic [1:0] SLICE = 2'd0
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         restart,
-  input  logic         enable,
-  input  logic [6:0]   cblocks,
-  output logic         issue,
-  output logic [7:0]   address,
-  input  logic         word_valid,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              restart,
+  input  logic              enable,
+  input  logic [6:0]        cblocks,
+  output logic              issue,
+  output logic [7:0]        address,
+  input  logic              word_valid,
   input  logic [3:0][127:0] position_data,
-  input  logic         credit_return,
-  output logic         act_valid,
-  output logic [63:0]  act_data
+  input  logic              credit_return,
+  output logic              act_valid,
+  output logic [63:0]       act_data
 );
 
   // Position of the next read
@@ -24,7 +24,7 @@ module wse_act_stream #(
   logic [2:0] reserved;
   logic [1:0] phase;
 
-  // Keep a copy of the store's rotation phase, which runs from reset alike
+  // Keep a copy of the store's rotation phase, counted from the same reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 2'd0;

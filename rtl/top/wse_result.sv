@@ -22,16 +22,16 @@ module wse_result (
   logic [3:0][1:0][3:0][63:0] line_data;
   logic [3:0][1:0][15:0]      line_row_block;
   logic [3:0][1:0]            line_last;
-  logic [3:0][1:0] line_full;
-  logic [3:0]      write_line;
-  logic [3:0][1:0] write_lane;
-  logic [3:0]      read_line;
-  logic [3:0][3:0] pending;
-  logic [3:0]      candidate;
-  logic [3:0]      chosen;
-  logic            load;
-  logic            send;
-  logic [1:0]      pointer;
+  logic [3:0][1:0]            line_full;
+  logic [3:0]                 write_line;
+  logic [3:0][1:0]            write_lane;
+  logic [3:0]                 read_line;
+  logic [3:0][3:0]            pending;
+  logic [3:0]                 candidate;
+  logic [3:0]                 chosen;
+  logic                       load;
+  logic                       send;
+  logic [1:0]                 pointer;
 
   // Output arbiter, round robin over the slices
   logic [1:0] chosen_index;

@@ -232,7 +232,7 @@ module wse_rx #(
 
   // Classify the head beat
   // Beat 0 of a forwarded tile waits for the grant of its slice. Every other
-  // beat leaves without one: the rest of a granted tile goes to its owner
+  // beat leaves without one. The rest of a granted tile goes to its owner
   // slice, and all else is dropped.
   assign tile_start    = head_valid & !tile_open & head_first;
   assign forward_start = tile_start & job_live & slot_in_range & slot_owned;
