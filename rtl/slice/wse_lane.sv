@@ -14,6 +14,7 @@ module wse_lane (
   logic [1:0] element_exponent;
   logic [7:0] activation_exponent;
   logic [7:0] significand;
+  logic       element_zero;
   logic       product_zero;
   logic       triple;
   logic [9:0] base;
@@ -25,7 +26,8 @@ module wse_lane (
   assign significand = {1'b1, activation[6:0]};
 
   // Flush zero and subnormal activations
-  assign product_zero = (activation_exponent == 8'd0) || (element[2:0] == 3'd0);
+  assign element_zero = element[2:0] == 3'd0;
+  assign product_zero = (activation_exponent == 8'd0) || element_zero;
 
   // Take the magnitude 1, 2, 3, 4, 6, 8 or 12 as g or 3g shifted left, and
   // leave the shift to the block's alignment by adding it to the exponent
@@ -33,8 +35,9 @@ module wse_lane (
   assign base = triple ? 10'(significand) + {1'b0, significand, 1'b0} : 10'(significand);
   assign shift = triple ? element_exponent - 2'd1 : element_exponent;
 
-  // Give the exponent early to the block's group maximum
-  assign exponent = product_zero ? 8'd0 : activation_exponent;
+  // Give the exponent early to the block's group maximum. A flushed
+  // activation has the exponent 0 already, so only the element is tested.
+  assign exponent = element_zero ? 8'd0 : activation_exponent;
   assign special = activation_exponent == 8'hFF;
 
   // Register the product
