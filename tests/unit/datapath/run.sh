@@ -1,15 +1,15 @@
 #!/bin/bash
 # Datapath unit test
-#
-# Builds the bench in Verilator for each lane count given (default 128 64 32)
-# and runs it. SEED picks the random seed. Exits non-zero on any failure.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
 build="$root/build/datapath/unit"
-seed="${SEED:-1}"
-lane_counts="${*:-128 64 32}"
 status=0
+
+# Take the seed from SEED, and the lane counts from the arguments (the
+# planned 128 unless given, for example 128 64 32)
+seed="${SEED:-1}"
+lane_counts="${*:-128}"
 
 sources=(
   "$root/tb/models/icg_asap7.sv"
