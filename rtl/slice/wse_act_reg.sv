@@ -86,11 +86,12 @@ module wse_act_reg (
 
   // Ready to start when the shadow fills within the three shifts before
   // the copy. A beat in the input register reaches the FIFO in time for
-  // the second of them.
+  // the second of them. No tile starts during an abort or a flush, so the
+  // beat is counted as it stands.
   logic [1:0] beats_near;
   logic [6:0] shadow_at_copy;
 
-  assign beats_near     = (fifo_count >= 4'd3) ? 2'd3 : fifo_count[1:0] + {1'b0, push};
+  assign beats_near     = (fifo_count >= 4'd3) ? 2'd3 : fifo_count[1:0] + {1'b0, beat_valid};
   assign shadow_at_copy = {1'b0, shadow_count} + {5'd0, beats_near};
   assign act_ready      = shadow_at_copy >= 7'd32;
 

@@ -33,6 +33,7 @@ module wse_drain #(
   logic [4:0]             write_row;
   logic                   read_buffer;
   logic [3:0]             read_beat;
+  logic [31:0]            read_select;
   logic [3:0]             credits;
   logic                   beat_ready;
   logic                   send;
@@ -87,12 +88,15 @@ module wse_drain #(
   assign send        = beat_ready & (credits != 4'd0);
   assign packet_sent = send & (read_beat == 4'd15);
 
+  // A one-hot copy of the read position drives the output multiplexer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_buffer <= 1'b0;
       read_beat   <= '0;
+      read_select <= 32'd1;
     end else if (send) begin
-      read_beat <= read_beat + 4'd1;
+      read_beat   <= read_beat + 4'd1;
+      read_select <= {read_select[30:0], read_select[31]};
       if (packet_sent) begin
         read_buffer <= !read_buffer;
       end
@@ -149,8 +153,17 @@ module wse_drain #(
     .gated_clk    (output_clock)
   );
 
+  logic [63:0] beat_data;
+
+  always_comb begin
+    beat_data = '0;
+    for (int i = 0; i < 32; i++) begin
+      beat_data = beat_data | ({64{read_select[i]}} & {results[i / 16][2 * (i % 16) + 1], results[i / 16][2 * (i % 16)]});
+    end
+  end
+
   always_ff @(posedge output_clock) begin
-    res_data      <= {results[read_buffer][{read_beat, 1'b1}], results[read_buffer][{read_beat, 1'b0}]};
+    res_data      <= beat_data;
     res_row_block <= packet_row_block[read_buffer];
   end
 

@@ -53,14 +53,11 @@ module wse_rob #(
   logic       row_c;
   logic       row_d;
   logic       early_a;
-  logic       early_b;
-  logic       early_c;
   logic [4:0] index_a;
   logic [4:0] index_b;
   logic [4:0] index_c;
-  logic [4:0] index_d;
   logic [3:0] group_c;
-  logic [3:0] group_d;
+  logic [3:0] group_select;
   logic [1:0] scale_a;
   logic [1:0] scale_b;
   logic [1:0] scale_c;
@@ -70,7 +67,6 @@ module wse_rob #(
   // Row reader
   logic [4:0] read_row;
   logic [7:0] row_address;
-  logic [2:0] pass_wait;
   logic       spacing_ok;
   logic       early;
   logic       row_continue;
@@ -79,11 +75,6 @@ module wse_rob #(
   logic [4:0] row_number;
   logic [7:0] row_read_address;
 
-  // With several passes a read may go one cycle before its slot at the
-  // multiply stage and wait a cycle at the read register. Writes alternate
-  // groups every cycle, so one of the two cycles is always free.
-  assign spacing_ok   = pass_wait <= 3'(PASSES > 1 ? 1 : 0);
-  assign early        = pass_wait != 3'd0;
   assign read_ready   = !reading & spacing_ok & !write_on[0];
   assign row_continue = reading & spacing_ok & !write_on[read_row[0]];
   assign last_issue   = row_continue & (read_row == 5'd31);
@@ -117,15 +108,28 @@ module wse_rob #(
     end
   end
 
-  // Count down to the next row's slot at the multiply stage
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_wait <= '0;
-    end else if (row_issue) begin
-      pass_wait <= 3'(PASSES - 1) + {2'd0, early};
-    end else if (pass_wait != 3'd0) begin
-      pass_wait <= pass_wait - 3'd1;
+  // With several passes a read may go one cycle before its slot at the
+  // multiply stage and wait a cycle at the read register. Writes alternate
+  // groups every cycle, so one of the two cycles is always free.
+  if (PASSES > 1) begin : g_spacing
+    logic [2:0] pass_wait;
+
+    assign spacing_ok = pass_wait <= 3'd1;
+    assign early      = pass_wait != 3'd0;
+
+    // Count down to the next row's slot at the multiply stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass_wait <= '0;
+      end else if (row_issue) begin
+        pass_wait <= 3'(PASSES - 1) + {2'd0, early};
+      end else if (pass_wait != 3'd0) begin
+        pass_wait <= pass_wait - 3'd1;
+      end
     end
+  end else begin : g_every_cycle
+    assign spacing_ok = 1'b1;
+    assign early      = 1'b0;
   end
 
   // Tile flags, taken by the multiply stage with row 0
@@ -207,7 +211,6 @@ module wse_rob #(
       row_a   <= 1'b0;
       row_b   <= 1'b0;
       row_c   <= 1'b0;
-      row_d   <= 1'b0;
       scale_a <= '0;
       scale_b <= '0;
       scale_c <= '0;
@@ -215,7 +218,6 @@ module wse_rob #(
       row_a   <= row_issue;
       row_b   <= row_a;
       row_c   <= row_b;
-      row_d   <= row_c & early_c;
       scale_a <= scale_read;
       scale_b <= scale_a;
       scale_c <= scale_b;
@@ -227,16 +229,42 @@ module wse_rob #(
     index_a <= row_number;
     index_b <= index_a;
     index_c <= index_b;
-    index_d <= index_c;
-    early_a <= early;
-    early_b <= early_a;
-    early_c <= early_b;
     group_c <= {4{index_b[0]}};
-    group_d <= group_c;
   end
 
-  assign row_load   = (row_c & !early_c) | row_d;
-  assign load_index = row_d ? index_d : index_c;
+  // Early rows wait a cycle at stage d
+  if (PASSES > 1) begin : g_late
+    logic       early_b;
+    logic       early_c;
+    logic [4:0] index_d;
+    logic [3:0] group_d;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        row_d <= 1'b0;
+      end else begin
+        row_d <= row_c & early_c;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      early_a <= early;
+      early_b <= early_a;
+      early_c <= early_b;
+      index_d <= index_c;
+      group_d <= group_c;
+    end
+
+    assign row_load     = (row_c & !early_c) | row_d;
+    assign load_index   = row_d ? index_d : index_c;
+    assign group_select = row_d ? group_d : group_c;
+  end else begin : g_direct
+    assign early_a      = early;
+    assign row_d        = 1'b0;
+    assign row_load     = row_c;
+    assign load_index   = index_c;
+    assign group_select = group_c;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || !next_valid) begin
@@ -369,14 +397,10 @@ module wse_rob #(
       .gated_clk    (row_clock[j])
     );
 
-    logic select;
-
-    assign select = row_d ? group_d[j] : group_c[j];
-
     logic [127:0] elements;
 
     always_ff @(posedge row_clock[j]) begin
-      elements <= select ? sram_out[1][j] : sram_out[0][j];
+      elements <= group_select[j] ? sram_out[1][j] : sram_out[0][j];
     end
 
     assign row_elements[128*j +: 128] = elements;

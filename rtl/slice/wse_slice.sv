@@ -109,6 +109,7 @@ module wse_slice #(
   end
 
   // Unit connections
+  logic              header_valid;
   logic              hold_set;
   logic [3:0]        hold_slot;
   logic [15:0]       hold_seq;
@@ -172,6 +173,7 @@ module wse_slice #(
     .slot_held      (slot_held),
     .slot_seq       (slot_seq),
     .head           (head_count),
+    .header_valid   (header_valid),
     .hold_set       (hold_set),
     .hold_slot      (hold_slot),
     .hold_seq       (hold_seq),
@@ -197,6 +199,7 @@ module wse_slice #(
     .job_start       (job_start_q),
     .job_abort       (job_abort_q),
     .job_cblocks     (job_cblocks_q),
+    .header_valid    (header_valid),
     .hold_set        (hold_set),
     .hold_slot       (hold_slot),
     .hold_seq        (hold_seq),

@@ -14,6 +14,7 @@ module wse_slice_wr (
   input  logic [13:0][15:0] slot_seq,
   input  logic [15:0]       head,
 
+  output logic              header_valid,
   output logic              hold_set,
   output logic [3:0]        hold_slot,
   output logic [15:0]       hold_seq,
@@ -61,7 +62,33 @@ module wse_slice_wr (
   // Slot base address, 17 words per slot
   assign slot_base = {beat_header[5:2], 4'b0000} + {4'b0000, beat_header[5:2]};
 
-  // Register the header of beat 0
+  // Header checks against the slot table, made on the input register. A
+  // tile cut in this cycle no longer counts as held. Its header is checked
+  // in the next cycle, when only these flags remain to combine.
+  logic [15:0] held_by_slot;
+  logic [13:0] clear_mask;
+  logic [13:0] held_now;
+  logic [13:0] seq_equal;
+  logic [15:0] seq_now;
+  logic [3:0]  slot_now;
+
+  assign seq_now  = beat_header[37:22];
+  assign slot_now = beat_header[5:2];
+
+  always_comb begin
+    for (int k = 0; k < 14; k++) begin
+      clear_mask[k] = hold_clear & (tile_slot == 4'(k));
+      held_now[k]   = slot_held[k] & !clear_mask[k];
+      seq_equal[k]  = held_now[k] & (slot_seq[k] == seq_now);
+    end
+  end
+
+  assign held_by_slot = {2'b00, held_now};
+
+  logic header_held;
+  logic header_below;
+  logic header_dup;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_pending <= 1'b0;
@@ -72,49 +99,38 @@ module wse_slice_wr (
 
   always_ff @(posedge clk) begin
     if (take_first) begin
-      header_slot      <= beat_header[5:2];
+      header_slot      <= slot_now;
       header_row_block <= beat_header[21:6];
-      header_seq       <= beat_header[37:22];
+      header_seq       <= seq_now;
+      header_held      <= held_by_slot[slot_now];
+      header_below     <= seq_now < head;
+      header_dup       <= |seq_equal;
     end
   end
 
-  // Header checks, in the specification's order
-  logic        slot_in_range;
-  logic        held_hit;
-  logic        seq_below;
-  logic [13:0] seq_equal;
-  logic        seq_dup;
-  logic        header_pass;
+  logic slot_in_range;
+  logic header_pass;
 
   assign slot_in_range = header_slot < 4'd14;
-  assign held_hit      = slot_in_range & slot_held[header_slot];
-  assign seq_below     = header_seq < head;
-
-  always_comb begin
-    for (int k = 0; k < 14; k++) begin
-      seq_equal[k] = slot_held[k] & (slot_seq[k] == header_seq);
-    end
-  end
-
-  assign seq_dup     = |seq_equal;
-  assign header_pass = slot_in_range & !held_hit & !seq_below & !seq_dup;
+  assign header_pass   = slot_in_range & !header_held & !header_below & !header_dup;
 
   // Hold the slot unless the tile is cut in the same cycle
+  assign header_valid   = header_pending;
   assign hold_set       = header_pending & header_pass & !cut;
   assign hold_slot      = header_slot;
   assign hold_seq       = header_seq;
   assign hold_row_block = header_row_block;
 
-  // Error pulses
+  // Error pulses, only the first failed check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_slot_held <= 1'b0;
       err_seq_below <= 1'b0;
       err_seq_dup   <= 1'b0;
     end else begin
-      err_slot_held <= header_pending & held_hit;
-      err_seq_below <= header_pending & slot_in_range & !held_hit & seq_below;
-      err_seq_dup   <= header_pending & slot_in_range & !held_hit & !seq_below & seq_dup;
+      err_slot_held <= header_pending & header_held;
+      err_seq_below <= header_pending & slot_in_range & !header_held & header_below;
+      err_seq_dup   <= header_pending & slot_in_range & !header_held & !header_below & header_dup;
     end
   end
 

@@ -8,6 +8,7 @@ module wse_slot_ctrl (
   input  logic              job_abort,
   input  logic [6:0]        job_cblocks,
 
+  input  logic              header_valid,
   input  logic              hold_set,
   input  logic [3:0]        hold_slot,
   input  logic [15:0]       hold_seq,
@@ -86,10 +87,11 @@ module wse_slot_ctrl (
     end
   end
 
-  // Sequence and row block are read only while the slot is held
+  // Sequence and row block are read only while the slot is held, so a free
+  // slot takes every header that names it, before the checks settle
   always_ff @(posedge clk) begin
     for (int k = 0; k < 14; k++) begin
-      if (hold_set && hold_slot == 4'(k)) begin
+      if (header_valid && hold_slot == 4'(k) && !held[k]) begin
         slot_seq[k]  <= hold_seq;
         row_block[k] <= hold_row_block;
       end
@@ -134,6 +136,17 @@ module wse_slot_ctrl (
     end
   end
 
+  // Copy of the head for the slot compare, to spare the header check its load
+  logic [15:0] head_compare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || job_start) begin
+      head_compare <= '0;
+    end else if (start) begin
+      head_compare <= head_q + 16'd1;
+    end
+  end
+
   // Next-tile vector, one compare per slot against the head. It covers
   // tiles still arriving once their scale words are written, so that the
   // scales can be fetched in the free cycles of the next tile's header.
@@ -144,7 +157,7 @@ module wse_slot_ctrl (
       next_vector <= '0;
     end else begin
       for (int k = 0; k < 14; k++) begin
-        next_vector[k] <= written[k] & (slot_seq[k] == head_q);
+        next_vector[k] <= written[k] & (slot_seq[k] == head_compare);
       end
     end
   end
@@ -201,8 +214,20 @@ module wse_slot_ctrl (
   assign next_valid   = next_any & decode_fresh & !aborting;
   assign next_address = next_base;
 
-  // Start rule
-  assign start = next_valid & next_complete & scales_ready & read_ready & act_ready & (drain_free | !is_last);
+  // Start rule. The slot, scale and drain terms are registered a cycle
+  // ahead to keep them off the start's fan-out. They only turn false at a
+  // start or an abort.
+  logic start_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_allowed <= 1'b0;
+    end else begin
+      start_allowed <= !start & next_valid & next_complete & scales_ready & (drain_free | !is_last);
+    end
+  end
+
+  assign start = start_allowed & !aborting & read_ready & act_ready;
 
   assign start_address   = next_base + 8'd1;
   assign start_first     = is_first;

@@ -120,6 +120,14 @@ module tb_slice;
     for (int b = 1; b < 36; b++) begin
       tile_beat[seq][b] = random_word();
     end
+`ifdef REAL_DATAPATH
+    // Keep scales in a range that gives finite sums
+    for (int b = 2; b < 4; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        tile_beat[seq][b][8*i +: 8] = 8'(118 + $urandom_range(15));
+      end
+    end
+`endif
   endtask
 
   function automatic logic [511:0] header(input int slot, input int seq);
@@ -142,6 +150,12 @@ module tb_slice;
       for (int w = 0; w < 4; w++) begin
         act_block[b][512*w +: 512] = random_word();
       end
+`ifdef REAL_DATAPATH
+      // Keep exponents finite and within a few octaves of each other
+      for (int i = 0; i < 128; i++) begin
+        act_block[b][16*i + 7 +: 8] = 8'(120 + $urandom_range(15));
+      end
+`endif
     end
   endtask
 
@@ -156,7 +170,13 @@ module tb_slice;
       sum = 32'd0;
       for (int t = first_seq; t < first_seq + cblocks; t++) begin
         scales = (r < 16) ? tile_beat[t][2][32*r +: 32] : tile_beat[t][3][32*(r-16) +: 32];
+`ifdef REAL_DATAPATH
+        sum = wse_model_pkg::accumulate(sum, wse_model_pkg::row_sum(tile_beat[t][4 + r], scales,
+                                                                    act_block[t % cblocks]),
+                                        t == first_seq);
+`else
         sum = sum + row_term(tile_beat[t][4 + r], scales, act_block[t % cblocks]);
+`endif
       end
       expected_value.push_back(sum);
       expected_block.push_back(tile_row_block[first_seq]);
@@ -350,6 +370,9 @@ module tb_slice;
       slot_free_at[k] = 0;
     end
     drive_quiet(10);
+    check(!$isunknown({act_credit, res_valid, res_last, rel_valid, rel_slot, abort_done, idle, head,
+                       err_slot_held, err_seq_below, err_seq_dup, err_row_block, err_stack, scan_out}),
+          "a control output is unknown after reset");
   endtask
 
   task automatic start_job(input int count);
@@ -422,9 +445,15 @@ module tb_slice;
     return worst;
   endfunction
 
-  // Tiles in order, one every 36 cycles
+  // Tiles in order, one every 36 cycles. Tile 0 finds the slice idle and
+  // starts early, so the first intervals settle before the steady state.
+  localparam int SETTLE = 4;
+
   task automatic test_fed(input int count, input int tiles);
     int slot;
+    int arrival [$];
+    int first_latency;
+    int last_latency;
     begin_test($sformatf("fed C=%0d", count));
     start_job(count);
     for (int t = 0; t < tiles; t++) begin
@@ -436,15 +465,24 @@ module tb_slice;
     for (int t = 0; t < tiles; t++) begin
       take_slot(slot);
       send_tile(slot, t);
+      arrival.push_back(cycle);
     end
     wait_idle(4000);
     check(release_cycle.size() == tiles, $sformatf("%0d releases, expected %0d", release_cycle.size(), tiles));
     check(packets_seen == tiles / count, $sformatf("%0d packets, expected %0d", packets_seen, tiles / count));
     if (release_cycle.size() == tiles) begin
-      $display("  longest release interval %0d cycles with a tile every 36",
-               release_interval_max(1, tiles - 1));
-      check(release_interval_max(1, tiles - 1) <= (PASSES == 1 ? 36 : TILE_CYCLES),
-            "a fed slice took longer than 36 cycles for a tile");
+      first_latency = release_cycle[SETTLE] - arrival[SETTLE];
+      last_latency  = release_cycle[tiles - 1] - arrival[tiles - 1];
+      $display("  release intervals: %0d at most while settling, %0d at most after tile %0d",
+               release_interval_max(1, SETTLE), release_interval_max(SETTLE, tiles - 1), SETTLE);
+      $display("  last beat to release: %0d cycles for tile %0d, %0d for tile %0d",
+               first_latency, SETTLE, last_latency, tiles - 1);
+      if (PASSES == 1) begin
+        check(release_interval_max(SETTLE, tiles - 1) <= 36, "a fed slice took longer than 36 cycles for a tile");
+        check(last_latency <= first_latency, "a fed slice fell behind its input");
+      end else begin
+        check(release_interval_max(SETTLE, tiles - 1) <= TILE_CYCLES, "a tile took longer than its passes");
+      end
     end
     end_test("fed");
   endtask
