@@ -67,21 +67,21 @@ reason = "scan shift: the second stages shift the chain, and only the unscanned 
 # Register port handshake: request and acknowledge cross as levels.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.port_request*"]
+from = ["u_regs.port_request"]
 reason = "request level of the four-phase handshake, from reg_clk into the core's two-flop synchronizer u_regs.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_ack*"]
+from = ["u_regs.core_ack"]
 reason = "acknowledge level from the core back into the register side's two-flop synchronizer u_regs.u_ack_sync"
 
 # Register port data: held while the levels cross.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.port_write*", "u_regs.port_offset*", "u_regs.port_wdata*"]
+from = ["u_regs.port_write", "u_regs.port_offset", "u_regs.port_wdata"]
 reason = "direction, address and data are loaded when a request starts and held until the acknowledge has returned; the core uses them only in the access cycle, which follows from its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.core_rdata*"]
+from = ["u_regs.core_rdata"]
 reason = "read data is loaded in the core's access cycle and held until the next access; the register side loads csr_rdata only when its synchronized acknowledge is high"
