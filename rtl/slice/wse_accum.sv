@@ -113,7 +113,7 @@ module wse_accum #(
   logic        round_nan;
   logic [31:0] round_value;
 
-  // Track valid rows through every stage
+  // Track valid rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -131,7 +131,7 @@ module wse_accum #(
     end
   end
 
-  // Carry the row's tags alongside
+  // Carry the row tags
   always_ff @(posedge clk) begin
     stage_row[1] <= row_index;
     stage_first[1] <= row_first_tile;
@@ -147,8 +147,7 @@ module wse_accum #(
     end
   end
 
-  // Open the column gates while a row is in the reduction, and this
-  // module's gate while a row is anywhere in the datapath
+  // Open the gates while rows are in flight
   assign reduce_enable = row_valid || (|stage_valid[BLOCK_STAGE-1:1]);
   assign accum_enable = row_valid || (|stage_valid) || result_valid;
 
@@ -207,8 +206,8 @@ module wse_accum #(
     end
   end
 
-  // Split each block sum into sign and magnitude, and limit its shift to
-  // 31, which clears the 29-bit value as any distance of 29 or more does
+  // Split each block sum into sign and magnitude. Each shift is limited to
+  // 31, which clears the 29-bit value as any distance of 29 or more does.
   always_ff @(posedge clk) begin
     for (int block = 0; block < 4; block++) begin
       window_magnitude[block] <= sums[block][25] ? 25'(-sums[block]) : sums[block][24:0];
@@ -219,7 +218,7 @@ module wse_accum #(
     window_nan <= |nans;
   end
 
-  // Align the four blocks in the second window and add them
+  // Add the blocks in the second window
   always_comb begin
     row_total = '0;
     for (int block = 0; block < 4; block++) begin
@@ -234,7 +233,7 @@ module wse_accum #(
     row_sum_nan <= window_nan;
   end
 
-  // Find the leading one of the row sum's magnitude
+  // Find the leading one
   always_comb begin
     magnitude = row_sum_value[31] ? 31'(-row_sum_value) : row_sum_value[30:0];
     magnitude_leading = 5'd0;
@@ -254,8 +253,7 @@ module wse_accum #(
     magnitude_nan <= row_sum_nan;
   end
 
-  // Convert the row sum to FP32, truncating below 24 bits, flushing an
-  // exponent of 0 or less and saturating one of 255 or more
+  // Convert the row sum to FP32
   always_comb begin
     conversion_exponent = 11'(magnitude_exponent) - 11'(magnitude_zeros) - 11'd117;
     conversion_fraction = 23'((magnitude_value << magnitude_zeros) >> 7);
@@ -268,7 +266,7 @@ module wse_accum #(
     end
   end
 
-  // Read the row's accumulator, or +0.0 for the first tile of a row block
+  // Read the accumulator or +0.0
   always_ff @(posedge clk) begin
     operand_row <= conversion_value;
     operand_accumulator <= stage_first[MAGNITUDE_STAGE] ? 32'd0 : accumulator[stage_row[MAGNITUDE_STAGE]];
@@ -293,8 +291,8 @@ module wse_accum #(
     ordered_nan <= operand_nan || (operand_accumulator[30:23] == 8'hFF);
   end
 
-  // Align the smaller significand with a guard bit, and fold every bit
-  // shifted out below the guard into a sticky bit
+  // Align the smaller significand. A guard bit and a sticky bit are enough
+  // to truncate the exact sum.
   always_comb begin
     small_field = {ordered_small, 1'b0};
     lost_mask = ~({25{1'b1}} << ordered_shift);
@@ -350,7 +348,7 @@ module wse_accum #(
     round_nan <= add_nan;
   end
 
-  // Round toward zero, flush below 2^-126 and saturate from 2^128
+  // Round toward zero
   always_comb begin
     if (round_nan) begin
       round_value = 32'h7FC00000;
@@ -372,7 +370,7 @@ module wse_accum #(
     end
   end
 
-  // Check that no write back of the row being read is still in flight
+  // Check the read to write bound
   for (genvar stage = OPERAND_STAGE; stage <= ROUND_STAGE; stage++) begin : g_hazard
     assert property (@(posedge clk) disable iff (!rst_n)
       (stage_valid[MAGNITUDE_STAGE] && !stage_first[MAGNITUDE_STAGE] && stage_valid[stage] && !stage_last[stage])

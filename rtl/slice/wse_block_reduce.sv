@@ -82,7 +82,7 @@ module wse_block_reduce (
     product_nan <= (scale == 8'hFF) || (|lane_special);
   end
 
-  // Find the block's largest exponent in a tree while the products wait
+  // Find the block's largest exponent
   always_comb begin
     for (int group = 0; group < GROUPS/2; group++) begin
       quarter_maximum[group] = greater_of(product_group_maximum[2*group], product_group_maximum[2*group+1]);
@@ -129,7 +129,7 @@ module wse_block_reduce (
     partial_nan <= aligned_nan;
   end
 
-  // Add the parts and give a zero sum the exponent 0
+  // Add the parts
   always_comb begin
     total = '0;
     for (int part = 0; part < PARTS; part++) begin
