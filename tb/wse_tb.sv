@@ -165,22 +165,20 @@ module wse_tb;
 
   // Core-side monitors
   int core_reset_cycles = 0;
-  bit core_reset_seen = 0;
   int reg_reset_cycles = 0;
-  bit reg_reset_seen = 0;
 
   always @(posedge clk) begin
     cycle++;
     core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > CORE_RESET_GRACE) begin
-      core_reset_seen = 1;
+      core_reset_acted = 1;
       for (int p = 0; p < STACKS; p++) begin
         if (rx_ready[p] !== 1'b0 || crd_valid[p] !== 4'h0) begin
           fail($sformatf("stack %0d ready or credit port not quiet during the core reset", p));
         end
       end
     end
-    if (core_reset_seen) begin
+    if (core_reset_acted) begin
       for (int p = 0; p < STACKS; p++) begin
         if ($isunknown({rx_ready[p], crd_valid[p], crd_init[p]})
             || (crd_valid[p] != 0 && $isunknown(crd_slot[p]))) begin
@@ -196,9 +194,9 @@ module wse_tb;
   always @(posedge reg_clk) begin
     reg_reset_cycles = reg_rst_n ? 0 : reg_reset_cycles + 1;
     if (reg_reset_cycles > REG_RESET_GRACE) begin
-      reg_reset_seen = 1;
+      reg_reset_acted = 1;
     end
-    if (reg_reset_seen && $isunknown(csr_ack)) begin
+    if (reg_reset_acted && $isunknown(csr_ack)) begin
       fail("csr_ack unknown after the register reset");
     end
   end
@@ -445,6 +443,7 @@ module wse_tb;
   task automatic wait_job_done(input int limit, input string what);
     int waited;
     waited = 0;
+    limit = limit * (128 / lanes);
     @(posedge clk);
     while (!(stacks_idle() && scoreboard.all_released() && scoreboard.all_packets())) begin
       @(posedge clk);
@@ -612,13 +611,15 @@ module wse_tb;
     finish_run();
   end
 
-  // Stop a run that hangs
+  // Stop a run that hangs, allowing for slices with fewer lanes
   initial begin
     int limit;
     #1;
     limit = run_limit(run_name);
-    wait_cycles(limit);
-    fail($sformatf("watchdog: run %s still going after %0d cycles", run_name, limit));
+    while (cycle < longint'(limit) * (128 / lanes)) begin
+      @(posedge clk);
+    end
+    fail($sformatf("watchdog: run %s still going after %0d cycles", run_name, cycle));
     finish_run();
   end
 

@@ -55,7 +55,7 @@ module wse_tb_act_source (
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
 
     // Hold the load interlock
-    if (rst_n && act_model.loaded && !act_model.release_pending && tready === 1'b1) begin
+    if (core_reset_acted && rst_n && act_model.loaded && !act_model.release_pending && tready === 1'b1) begin
       fail("s_axis_act_tready high after the load ended and before a start or abort");
     end
 
@@ -68,7 +68,7 @@ module wse_tb_act_source (
         void'(pending.pop_front());
       end
     end
-    if (reset_cycles > CORE_RESET_GRACE && tready !== 1'b0) begin
+    if (core_reset_acted && reset_cycles > CORE_RESET_GRACE && tready !== 1'b0) begin
       fail("s_axis_act_tready not low during the core reset");
     end
 

@@ -29,7 +29,6 @@ module wse_tb_csr (
   // Times of the last access, for the tests of resets across it
   realtime request_time;
   realtime ack_time;
-  bit ack_during_core_reset;
   int accesses;
 
   initial begin
@@ -46,7 +45,6 @@ module wse_tb_csr (
     core_reset_edges = 0;
     request_time = 0;
     ack_time = 0;
-    ack_during_core_reset = 0;
     accesses = 0;
   end
 
@@ -77,7 +75,6 @@ module wse_tb_csr (
     ack_phase = 0;
     ack_rises = 0;
     request_time = $realtime;
-    ack_during_core_reset = 0;
     accesses++;
 
     // Wait for the acknowledge
@@ -103,7 +100,6 @@ module wse_tb_csr (
       end
     end
     ack_time = $realtime;
-    ack_during_core_reset = !rst_n;
     ack_phase = 1;
     read_data = csr_rdata;
     @(negedge reg_clk);
@@ -139,16 +135,15 @@ module wse_tb_csr (
 
   // Check the handshake
   always @(posedge reg_clk) begin
-    reg_cycle++;
     reg_reset_cycles = reg_rst_n ? 0 : reg_reset_cycles + 1;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges > REG_RESET_GRACE && csr_ack === 1'b1 && previous_ack !== 1'b1) begin
+    if (reg_reset_acted && core_reset_edges > REG_RESET_GRACE && csr_ack === 1'b1 && previous_ack !== 1'b1) begin
       fail("csr_ack rose while the core reset had been asserted for several reg_clk cycles");
     end
-    if (reg_reset_cycles > REG_RESET_GRACE && csr_ack !== 1'b0) begin
+    if (reg_reset_acted && reg_reset_cycles > REG_RESET_GRACE && csr_ack !== 1'b0) begin
       fail("csr_ack not low during the register reset");
     end
-    if (reg_rst_n && csr_ack === 1'b1 && previous_ack !== 1'b1) begin
+    if (reg_reset_acted && reg_rst_n && csr_ack === 1'b1 && previous_ack !== 1'b1) begin
       ack_rises++;
       if (!active) begin
         fail("csr_ack rose with no access in progress");
@@ -156,7 +151,7 @@ module wse_tb_csr (
         fail("csr_ack rose twice in one access");
       end
     end
-    if (reg_rst_n && previous_ack === 1'b1 && csr_ack !== 1'b1 && previous_req === 1'b1) begin
+    if (reg_reset_acted && reg_rst_n && previous_ack === 1'b1 && csr_ack !== 1'b1 && previous_req === 1'b1) begin
       fail("csr_ack fell while csr_req was still high");
     end
     previous_ack = csr_ack;

@@ -35,7 +35,6 @@ package wse_tb_pkg;
   // Progress and failures
   int error_count = 0;
   longint cycle = 0;
-  longint reg_cycle = 0;
   string run_name = "";
 
   function automatic void fail(string message);
@@ -152,7 +151,6 @@ package wse_tb_pkg;
     int cut_after;
     int delay_before;
     bit expect_drop;
-    int expect_cause;
 
     // Filled in by the stack
     int stack;
@@ -172,7 +170,6 @@ package wse_tb_pkg;
       cut_after = BEATS_PER_TILE;
       delay_before = 0;
       expect_drop = 0;
-      expect_cause = -1;
       stack = -1;
       slot = -1;
       sent = 0;
@@ -226,7 +223,6 @@ package wse_tb_pkg;
   int stack_gap_percent = 0;
   int stack_gap_max = 0;
   bit stack_busy [STACKS];
-  int stack_tiles_sent [STACKS];
   int stack_ready_low [STACKS];
   longint unsigned bench_seed = 1;
 
@@ -240,5 +236,9 @@ package wse_tb_pkg;
   // Cycles after a reset asserts before the ports must be quiet
   localparam int CORE_RESET_GRACE = 8;
   localparam int REG_RESET_GRACE = 3;
+
+  // Outputs are judged only once the first reset of their domain has acted
+  bit core_reset_acted = 0;
+  bit reg_reset_acted = 0;
 
 endpackage

@@ -40,33 +40,36 @@ module wse_tb_result_sink (
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
 
     // Check the beat the block offers
-    if (reset_cycles > CORE_RESET_GRACE && tvalid !== 1'b0) begin
-      fail("m_axis_res_tvalid not low during the core reset");
-    end
-    if (tvalid === 1'b1 && $isunknown({tdata, tlast, tid, tuser})) begin
-      fail("m_axis_res beat with unknown bits");
-    end
-    if (waiting && rst_n) begin
-      if (tvalid !== 1'b1) begin
-        fail("m_axis_res_tvalid fell before the beat was taken");
-      end else if (tdata !== held_data || tlast !== held_last || tid !== held_id || tuser !== held_user) begin
-        fail("m_axis_res beat changed before it was taken");
+    if (core_reset_acted) begin
+      if (reset_cycles > CORE_RESET_GRACE && tvalid !== 1'b0) begin
+        fail("m_axis_res_tvalid not low during the core reset");
+      end
+      if (tvalid === 1'b1 && $isunknown({tdata, tlast, tid, tuser})) begin
+        fail("m_axis_res beat with unknown bits");
+      end
+      if (waiting && rst_n) begin
+        if (tvalid !== 1'b1) begin
+          fail("m_axis_res_tvalid fell before the beat was taken");
+        end else if (tdata !== held_data || tlast !== held_last || tid !== held_id || tuser !== held_user) begin
+          fail("m_axis_res beat changed before it was taken");
+        end
+      end
+
+      // Take the beat
+      if (tvalid === 1'b1 && tready) begin
+        beats++;
+        scoreboard.check_result_beat(int'(tid), int'(tuser), tlast, tdata);
       end
     end
-
-    // Take the beat
-    if (tvalid === 1'b1 && tready) begin
-      beats++;
-      scoreboard.check_result_beat(int'(tid), int'(tuser), tlast, tdata);
-    end
-    waiting = rst_n && tvalid === 1'b1 && !tready;
+    waiting = core_reset_acted && rst_n && tvalid === 1'b1 && !tready;
     held_data = tdata;
     held_last = tlast;
     held_id = tid;
     held_user = tuser;
 
     // Drive back-pressure
-    tready <= !result_hold_low && (result_ready_percent >= 100 || pacing.chance(result_ready_percent));
+    tready <= core_reset_acted && !result_hold_low
+              && (result_ready_percent >= 100 || pacing.chance(result_ready_percent));
   end
 
 endmodule

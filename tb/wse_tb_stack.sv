@@ -84,7 +84,7 @@ module wse_tb_stack #(
 
     // Take credits
     for (int s = 0; s < SLICES; s++) begin
-      if (crd_valid[s] === 1'b1) begin
+      if (core_reset_acted && crd_valid[s] === 1'b1) begin
         int slot;
         slot = int'(crd_slot[4*s +: 4]);
         scoreboard.credit(STACK, s, slot, crd_init === 1'b1);
@@ -113,7 +113,6 @@ module wse_tb_stack #(
       if (beat_index == current.cut_after) begin
         current.sent = (beat_index == BEATS_PER_TILE);
         current.sent_cycle = cycle;
-        stack_tiles_sent[STACK]++;
         scoreboard.tile_sent(current);
         if (beat_index == BEATS_PER_TILE && stack_gap_percent > 0 && pacing.chance(stack_gap_percent)) begin
           gap = pacing.range(1, stack_gap_max);
