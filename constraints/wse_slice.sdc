@@ -106,11 +106,16 @@ set_input_delay {*}$core_edge -min 0 $control_inputs
 set_output_delay {*}$core_edge -max $boundary_budget $status_outputs
 set_output_delay {*}$core_edge -min 0 $status_outputs
 
-# Scan ports
-# The ports take a fifth of the period in every mode, because no functional
-# traffic uses them.
-set scan_budget [expr {0.2 * $period}]
-set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
+# Scan chains
+# The top wires chains 0 to 31 straight from its scan ports to the slices, so
+# the chain ends take the boundary split like every other port.
+set_input_delay {*}$core_edge -max $boundary_budget [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max $boundary_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# Scan enable
+# Give scan_en a fifth of the period in every mode. It reaches every flop and
+# clock gate, and sign-off holds it in both modes, so only the flow times it.
+set_input_delay {*}$core_edge -max [expr {0.2 * $period}] [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

@@ -137,7 +137,10 @@ in ``signoff/wse_slice.toml``.
 
 The slice's ``rst_n`` is the top's synchronized reset, registered again at the
 slice boundary, so it is a synchronous input with the same 444 ps budget. The
-slice's scan ports take a fifth of the period, as at the top.
+top wires chains 0 to 31 straight from its own scan ports to the slices, so
+the slice's ``scan_in`` and ``scan_out`` take the same split. Only
+``scan_en``, which reaches every flop and clock gate, keeps a fifth of the
+period.
 
 Resets and crossings
 --------------------

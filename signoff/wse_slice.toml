@@ -26,17 +26,16 @@ sdc = ["constraints/wse_slice.sdc"]
 # Boundary: the slice keeps 40% of the period and the top 60%, every input
 # registered at its pin and every output from a register.
 [[timing.port]]
-name = ["in_*", "act_*", "res_*", "rel_*", "job_*", "err_*", "head", "idle", "abort_done", "rst_n"]
+name = ["in_*", "act_*", "res_*", "rel_*", "job_*", "err_*", "head", "idle", "abort_done", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
-# Scan ports carry no functional traffic: a fifth of the period in every mode.
+# scan_en reaches every flop and is held in both modes: a fifth of the period.
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en"]
 modes = ["func"]
 input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
 
 # Tester budget in scan shift: a fifth of the 5 ns period on each side.
 [[timing.port]]
