@@ -333,7 +333,7 @@ no effect.
      - ``DISCARDS``
      - RO
      - 15:0 tiles discarded while no job ran, saturating, cleared by reset
-       and by a job start
+       and by an accepted job start
    * - 0x18 + 4s
      - ``HEAD0`` to ``HEAD3``
      - RO

@@ -182,23 +182,36 @@ tile in progress on that stack cuts that tile short. The short tile is
 dropped with error ``FRAMING`` and the new tile is taken.
 
 A dropped tile's credit is not returned. Its number never arrives, so the host
-ends that job with an abort.
+ends that job with an abort. A slot whose tile is cut short or dropped after
+beat 0 is freed without a release.
+
+Beats outside any tile (after a reset, before the first beat 0) are dropped
+without an error. The slot checks and ``FRAMING`` apply only to tiles whose
+beat 0 arrives while a job runs.
 
 Head, start and release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The head of a slice is the number of the next tile to start. It is 0 after
-reset, abort and job start. Every cycle ``wse_slot_ctrl`` compares every valid
-slot's sequence number with the head and registers the one-hot vector of the
-matching slot. A tile starts, and the head increments, in the cycle after the
+reset, abort and job start. Every cycle ``wse_slot_ctrl`` compares the
+sequence number of every slot whose scale words have been written with the
+head and registers the one-hot vector of the matching slot. The compare does
+not wait for the whole tile, so that the next tile's scale words can be read
+in the free cycles of its own header beats. A tile starts only once it is
+valid. A tile starts, and the head increments, in the cycle after the
 previous tile's last row read issues, once all of the following hold:
 
 1. a valid slot matches the head;
 2. that tile's two scale words have been read from the ROB;
 3. the shadow register will hold the tile's complete column block when row 0
-   reaches the multiply stage;
+   reaches the multiply stage (the beats in the shadow, plus those that can
+   reach it from the FIFO before row 0 does, make 32);
 4. for the last tile of a row block, 32 result entries are free and reserved
-   in the drain.
+   in the drain. The drain holds two row blocks' results, so that C = 1 runs
+   at 36 cycles per tile.
+
+A tile starts when its row 0 read issues. A start that meets a write to bank
+group 0 moves one cycle later.
 
 The slot is released, ``rel_valid`` and ``rel_slot`` at the slice boundary, in
 the cycle after its last row read issues, and the slot is cleared in that
@@ -267,6 +280,7 @@ The activation store has two buffers, active and inactive. A load writes
 ``tlast`` ends the load. From then until a start swaps the buffers, or an
 abort discards the load, ``s_axis_act_tready`` is low. A beat after the 512th
 without ``tlast`` is accepted and discarded, and sets error ``ACT_OVERRUN``.
+Its ``tlast`` still ends the load.
 
 A write of ``CTRL`` with ``START`` starts a job with C from ``CTRL.CBLOCKS``.
 With ``REUSE`` low it swaps the buffers, and with ``REUSE`` high it keeps the
@@ -290,18 +304,24 @@ write) does the following, in order:
    row reads. If it is the last tile of a row block, its packet is sent whole,
    with ``tlast``. Partial row sums are discarded.
 4. Each slice empties its ROB, sets its head and column block count to 0, and
-   flushes its activation FIFO and shadow register.
+   flushes its activation FIFO and shadow register. Activation beats that
+   arrive during the abort are dropped and return no credit.
 5. Releases from the abort write on return no credit. Once every slice is
    clear, every credit is granted again with ``d2dp_crd_init``.
 
-``STATUS.ABORTING`` is high from the write until the last grant.
+``STATUS.ABORTING`` is high from the write until the last grant. A write of
+``ABORT`` while ``ABORTING`` is high has no effect. An abort during the grants
+after a reset stops them, and the full round of grants follows the abort.
+``STATUS.ACTIVE_VALID`` survives an abort, so a start with ``REUSE`` can follow
+it. Only ``rst_n`` clears it.
 
 Errors
 ~~~~~~
 
 Every error sets a sticky bit in ``ERR_TILE`` or ``ERR_JOB`` and has no other
 effect beyond what is stated above. Errors that a tile causes carry the
-tile's stack.
+tile's stack. An error in the same cycle as a write that clears its bit
+leaves the bit set.
 
 Clocks and resets
 -----------------
@@ -341,7 +361,10 @@ and direction held stable, waits for the core's acknowledge level, drops the
 request, raises ``csr_ack`` with the read data, and holds ``csr_ack`` until
 ``csr_req`` falls and the core's acknowledge has fallen. An access whose
 acknowledge the register side has not seen when a core reset begins is carried
-out once, after the reset. An access in flight when ``reg_rst_n`` alone is
+out once, after the reset. An access that the core acknowledged in the last
+cycles before a core reset can still be acknowledged in the first ``reg_clk``
+cycles of the reset, because the acknowledge level is already in the
+register side's synchronizer. An access in flight when ``reg_rst_n`` alone is
 asserted may or may not have taken effect.
 
 Test
