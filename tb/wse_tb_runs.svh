@@ -299,19 +299,42 @@
     end
   endfunction
 
-  // A full job after an abort or reset shows that every slot is free again
+  // Fill all 14 slots of every slice before tile 0 arrives, so a slot that
+  // an abort or reset left held shows up as an error or a lost result
   task automatic check_slots_free(input string what, input bit reuse = 1);
     wse_job job;
-    int counts [SLICES];
+    int order [STACKS][$];
     if (!reuse) begin
       load_vector(8, DATA_TYPICAL);
     end
     start_job(1, reuse, job);
-    counts = '{14, 14, 14, 14};
-    queue_random_job(job, counts, 900, DATA_TYPICAL);
-    wait_job_done(6000, {what, ": job after"});
-    check_job_end(job, {what, ": job after"});
+    order[0] = '{1, 4, 8, 12};
+    order[1] = '{2, 5, 9, 13};
+    order[2] = '{3, 6, 10};
+    order[3] = '{7, 11};
+    for (int s = 0; s < SLICES; s++) begin
+      wse_tile tiles [14];
+      for (int n = 0; n < 14; n++) begin
+        tiles[n] = make_tile(job, s, n, 900, DATA_TYPICAL);
+        job.add(tiles[n]);
+      end
+      for (int p = 0; p < STACKS; p++) begin
+        for (int i = 0; i < order[p].size(); i++) begin
+          stack_queue[p].push_back(tiles[order[p][i]]);
+        end
+      end
+      tiles[0].delay_before = (s == 0) ? 400 : 0;
+      zero_tiles.push_back(tiles[0]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      stack_queue[3].push_back(zero_tiles[s]);
+    end
+    zero_tiles.delete();
+    wait_job_done(6000, {what, ": every slot filled"});
+    check_job_end(job, {what, ": every slot filled"});
   endtask
+
+  wse_tile zero_tiles [$];
 
   // Job starts, buffer swaps, REUSE and the load interlock
   task automatic run_jobs();
