@@ -16,6 +16,8 @@ export SLICE_SDC := $(abspath $(SLICE_SDC))
 export TOP_SDC := $(abspath $(TOP_SDC))
 
 SLICE_LANES ?= 128
+SLICE_RESULTS := $(BUILD)/wse_slice/results/asap7/wse_slice/base
+SLICE_SLOW_LIB := $(SLICE_RESULTS)/wse_slice_slow.lib
 SLICE_FILES := $(BUILD)/wse_slice/files.f
 TOP_FILES := $(BUILD)/wse/files.f
 SLICE_LIST ?= $(SLICE_FILES)
@@ -89,3 +91,36 @@ clean-top:
 	rm -rf $(BUILD)/wse/results $(BUILD)/wse/logs $(BUILD)/wse/reports $(BUILD)/wse/objects
 
 FORCE:
+
+# Worst paths of a saved stage
+REPORT_STAGE ?= 3_place
+
+paths-slice:
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(SLICE_SDC))
+
+vt-slice:
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/vt_share.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=vt_$(REPORT_STAGE),$(SLICE_SDC))
+
+vt-top:
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/vt_share.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=vt_$(REPORT_STAGE),$(TOP_SDC))
+
+paths-top:
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(TOP_SDC))
+
+# Layout pictures, drawn from DEF because the viewer can't read the layout
+# tool's database
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_LEF)/fakeram_256x128.lef $(SLICE_RESULTS)/wse_slice.lef
+PICTURE_STAGE ?= 3_place
+
+picture-%:
+	mkdir -p $(BUILD)/$*/pictures
+	DEF_WITHOUT_SUPPLY=1 DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def \
+	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/pictures/def.log 2>&1
+	rm -f $(BUILD)/$*/pictures/$(PICTURE_STAGE).png
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(if $(filter wse,$*),0.5,0.2) \
+	  PICTURE_DEF=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$*/pictures/$(PICTURE_STAGE).png \
+	  timeout 900 $(OPENROAD_GUI) -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/pictures/picture.log 2>&1
+	grep "picture:" $(BUILD)/$*/pictures/picture.log

@@ -169,3 +169,36 @@ foreach domain $::env(SCAN_DOMAINS) {
   }
 }
 close $report
+
+# Bring each hardened block's chains out to their own scan ports
+foreach entry [lindex [array get ::env SCAN_BLOCKS] 1] {
+  lassign [split $entry :] name first_chain
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 13 "no block $name for scan"
+  }
+  for {set chain 0} {[$inst findITerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set number [expr {$first_chain + $chain}]
+    set block_in [$inst findITerm "scan_in\[$chain\]"]
+    set block_out [$inst findITerm "scan_out\[$chain\]"]
+    set tie_net [$block_in getNet]
+    if {$tie_net ne "NULL"} {
+      $block_in disconnect
+      if {[llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
+      }
+    }
+    $block_in connect [scan_input_net [$block findBTerm "scan_in\[$number\]"]]
+    set out_net [$block_out getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "${name}_scan_out_$chain"]
+      $block_out connect $out_net
+    }
+    connect_scan_output $block [$block findBTerm "scan_out\[$number\]"] $out_net
+  }
+  puts "scan stitch: $name brings out chains $first_chain to [expr {$first_chain + $chain - 1}]"
+}

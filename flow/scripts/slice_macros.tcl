@@ -9,7 +9,7 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set column_width [expr {($core_ux - $core_lx) / 4.0}]
 
-# Snap down to a grid that puts the SRAM's M4 pins on the M3, M4 and M5 tracks
+# Snap down to a grid that puts the SRAM's M4 pins on the M4 and M5 tracks
 proc snap_down {value pitch offset} {
   return [expr {floor(($value - $offset) / $pitch) * $pitch + $offset}]
 }
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 
   # Put SRAM j at the east side of column j, pins facing the channel
   set column_east [expr {$core_lx + ($bank + 1) * $column_width}]
-  set x [snap_down [expr {$column_east - $sram_width}] 0.144 0.096]
+  set x [snap_down [expr {$column_east - $sram_width}] 0.048 0.0]
   set y [expr {$group == 0 ? $group0_y : $group1_y}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED

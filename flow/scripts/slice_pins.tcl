@@ -16,7 +16,7 @@ foreach bterm [$block getBTerms] {
   regexp {\[(\d+)\]$} $name -> bit
   switch -glob -- $name {
     in_data*  { set column [expr {$bit / 128}] }
-    act_*     { set column 0 }
+    act_*     { set column 3 }
     in_*      -
     job_*     -
     rst_n     -
@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
     err_*     -
     idle      -
     abort_*   { set column 2 }
-    res_*     { set column 3 }
+    res_*     { set column 0 }
     scan_in*  -
     scan_out* { set column [expr {$bit / 2}] }
     default   { set column 2 }

@@ -17,8 +17,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # Floorplan
-export SLICE_WIDTH ?= 162.000
-export SLICE_HEIGHT ?= 259.200
+include $(FLOW_DIR)/wse_slice/outline.mk
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 0.540 0.540 $(shell echo "$(SLICE_WIDTH) - 0.540" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.540" | bc)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/slice_tracks.tcl
@@ -40,10 +39,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_DOMAINS = clk:0:8
-export SCAN_EXCLUDE = *stage1*
+export SCAN_EXCLUDE = *_sync.stage1*
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,14 @@
+# Layout to DEF
+
+read_db $::env(DEF_SOURCE)
+
+# Leave the supply wires out of a DEF that is only drawn
+if {[info exists ::env(DEF_WITHOUT_SUPPLY)]} {
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+write_def $::env(DEF_OUTPUT)
+puts "def: wrote $::env(DEF_OUTPUT)"
