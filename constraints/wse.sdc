@@ -53,7 +53,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en low in functional mode so that only capture paths are timed
+# Hold scan_en low in functional mode so that only functional paths are timed
 if {$wse_hold_scan && $wse_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -64,11 +64,7 @@ if {$wse_hold_scan && $wse_mode eq "shift"} {
 }
 
 # Drive and load every port
-# Writing a timing view: leave the ports undriven, because the view would
-# count the clock port's driver into every arc.
-if {![info exists ::wse_undriven_ports] || !$::wse_undriven_ports} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Count port budgets from the mean clock arrival

@@ -44,7 +44,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en low in functional mode so that only capture paths are timed
+# Hold scan_en low in functional mode so that only functional paths are timed
 if {$wse_hold_scan && $wse_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }

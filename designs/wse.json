@@ -65,8 +65,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/fp32_add_rtz.hex"
+    ],
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=burst +seed=1",
