@@ -459,6 +459,12 @@ module wse_tb;
                        what, scoreboard.job.id, limit, scoreboard.releases[0], scoreboard.releases[1],
                        scoreboard.releases[2], scoreboard.releases[3], scoreboard.packets[0],
                        scoreboard.packets[1], scoreboard.packets[2], scoreboard.packets[3]));
+        for (int p = 0; p < STACKS; p++) begin
+          if (stack_queue[p].size() > 0) begin
+            note($sformatf("stack %0d holds %0d tiles, next %s", p, stack_queue[p].size(),
+                           stack_queue[p][0].describe()));
+          end
+        end
         return;
       end
     end
@@ -477,16 +483,30 @@ module wse_tb;
 
   // Abort, and wait for the grants that follow
   task automatic abort_job(input string what);
-    u_act.cancel();
-    wait_cycles(2);
+    if (!u_act.idle()) begin
+      u_act.cancel();
+      wait_cycles(2);
+    end
     scoreboard.abort_issued();
     act_model.release_pending = 1;
-    csr_write(ADDR_CTRL, ctrl_word(1'b0, 1'b1, 1'b0, 0));
+
+    // Stop new tiles first, or one could spend a credit that the abort grants again
+    running_job = -1;
+    flush_queues();
+
+    // Credits of releases after the write has reached the core are errors
+    fork
+      csr_write(ADDR_CTRL, ctrl_word(1'b0, 1'b1, 1'b0, 0));
+      begin
+        while (csr_req !== 1'b1) begin
+          @(posedge clk);
+        end
+        scoreboard.abort_reach_cycle = cycle + WRITE_REACH;
+      end
+    join
     scoreboard.abort_acknowledged();
     act_model.abort();
     act_model.release_pending = 0;
-    running_job = -1;
-    flush_queues();
     wait_grants(what);
     wait_cycles(4);
     expect_register(ADDR_STATUS, 32'h0000_0F19, 32'h0000_0F00, {what, ": STATUS after the abort"});

@@ -237,6 +237,9 @@ package wse_tb_pkg;
   localparam int CORE_RESET_GRACE = 8;
   localparam int REG_RESET_GRACE = 3;
 
+  // Cycles from csr_req rising until a register write has surely reached the core
+  localparam int WRITE_REACH = 20;
+
   // Outputs are judged only once the first reset of their domain has acted
   bit core_reset_acted = 0;
   bit reg_reset_acted = 0;

@@ -178,6 +178,22 @@
     end
     check_job_end(job, "ooo contention");
 
+    // Stacks arrive one after another, highest first, so that every stack
+    // waits with its receive FIFO full across the ends of its tiles
+    note("ooo: staggered contention for slice 1, stack 3 first");
+    start_job(1, 1'b1, job);
+    for (int n = 0; n < 16; n++) begin
+      wse_tile tile;
+      tile = make_tile(job, 1, n, 600, DATA_TYPICAL);
+      if (n < STACKS) begin
+        tile.delay_before = 6 * (STACKS - 1 - n);
+      end
+      job.add(tile);
+      stack_queue[n % STACKS].push_back(tile);
+    end
+    wait_job_done(8000, "ooo staggered contention");
+    check_job_end(job, "ooo staggered contention");
+
     // A new vector with C = 3 and gaps on every stack
     note("ooo: random order again with a new vector, C = 3");
     stack_gap_percent = 30;
@@ -458,6 +474,7 @@
     error_slot_range();
     error_slot_owner();
     error_framing();
+    framing_after_wait();
     error_slot_held();
     error_seq_below();
     error_seq_dup();
@@ -524,23 +541,72 @@
     abort_job("SLOT_OWNER");
   endtask
 
+  // Each cut tile is sent again with its number, once into another slot and
+  // once into its own, and neither is held or a duplicate after the cut
   task automatic error_framing();
     wse_job job;
-    wse_tile cut;
-    wse_tile next;
-    note("errors: FRAMING, stack 2 cuts tile 0 of slice 1 after 20 beats");
-    start_job(1, 1'b1, job);
-    cut = make_tile(job, 1, 0, 0, DATA_TYPICAL);
-    cut.cut_after = 20;
-    cut.expect_drop = 1;
-    stack_queue[2].push_back(cut);
-    next = make_tile(job, 1, 1, 0, DATA_TYPICAL);
-    job.add(next);
-    stack_queue[2].push_back(next);
-    wait_stacks_idle(1000, "FRAMING");
+    int slots [4];
+    note("errors: FRAMING, stack 2 cuts tiles 0 and 1 of slice 1 and sends each again");
+    start_job(2, 1'b1, job);
+    slots = '{6, 2, 10, 10};
+    for (int i = 0; i < 4; i++) begin
+      wse_tile tile;
+      tile = make_tile(job, 1, i / 2, 0, DATA_TYPICAL);
+      tile.forced_slot = slots[i];
+      if (i % 2 == 0) begin
+        tile.cut_after = 20 - 7 * i;
+        tile.expect_drop = 1;
+      end else begin
+        job.add(tile);
+      end
+      tile.ignore_credit = (i == 3);
+      stack_queue[2].push_back(tile);
+    end
+    wait_job_done(2000, "FRAMING");
     expect_error(ADDR_ERR_TILE, tile_error(CAUSE_FRAMING, 2), "FRAMING");
-    expect_register(ADDR_HEAD0 + 8'd4, 32'h0000_FFFF, 32'h0, "FRAMING: HEAD1");
+    expect_register(ADDR_HEAD0 + 8'd4, 32'h0000_FFFF, 32'd2, "FRAMING: HEAD1");
     abort_job("FRAMING");
+  endtask
+
+  // A stack kept waiting by another stack's tile cuts its own tile after 1, 2,
+  // 3 and 2 beats. The new beat 0 then waits behind the cut tile in each of
+  // the four places of the receive FIFO, whichever place the stack starts at.
+  task automatic framing_after_wait();
+    wse_job job;
+    int next [SLICES];
+    int lengths [4];
+    note("errors: FRAMING on every stack while it waits for its slice");
+    start_job(1, 1'b1, job);
+    for (int s = 0; s < SLICES; s++) begin
+      next[s] = 0;
+    end
+    lengths = '{1, 2, 3, 2};
+    for (int victim = 0; victim < STACKS; victim++) begin
+      for (int round = 0; round < 4; round++) begin
+        wse_tile blocker;
+        wse_tile cut;
+        wse_tile again;
+        int slice;
+        int length;
+        length = lengths[round];
+        slice = (victim + round) % SLICES;
+        blocker = make_tile(job, slice, next[slice], 0, DATA_TYPICAL);
+        job.add(blocker);
+        stack_queue[(victim + 1) % STACKS].push_back(blocker);
+        cut = make_tile(job, slice, next[slice] + 1, 0, DATA_TYPICAL);
+        cut.cut_after = length;
+        cut.expect_drop = 1;
+        cut.delay_before = 8;
+        stack_queue[victim].push_back(cut);
+        again = make_tile(job, slice, next[slice] + 1, 0, DATA_TYPICAL);
+        job.add(again);
+        stack_queue[victim].push_back(again);
+        next[slice] += 2;
+        wait_job_done(2000, $sformatf("FRAMING on stack %0d after %0d beats", victim, length));
+      end
+    end
+    expect_error(ADDR_ERR_TILE, 32'h0000_0F00, "FRAMING after a wait");
+    abort_job("FRAMING after a wait");
   endtask
 
   task automatic error_slot_held();

@@ -159,6 +159,7 @@ package wse_tb_scoreboard_pkg;
     longint slice_release_cycles [SLICES][$];
     bit credits_closed;
     bit abort_round;
+    longint abort_reach_cycle;
     int normal_credits;
     int init_credits;
 
@@ -179,6 +180,7 @@ package wse_tb_scoreboard_pkg;
       init_credits = 0;
       credits_closed = 1;
       abort_round = 0;
+      abort_reach_cycle = -1;
       for (int s = 0; s < SLICES; s++) begin
         granting[s] = 0;
         grant_next[s] = 0;
@@ -242,6 +244,7 @@ package wse_tb_scoreboard_pkg;
     function void abort_issued();
       tracking = 0;
       abort_round = 1;
+      abort_reach_cycle = -1;
       for (int s = 0; s < SLICES; s++) begin
         granting[s] = 1;
         grant_next[s] = 0;
@@ -312,6 +315,9 @@ package wse_tb_scoreboard_pkg;
       if (credits_closed) begin
         fail($sformatf("credit of slice %0d slot %0d after a reset or an acknowledged abort", slice, slot));
         return;
+      end
+      if (abort_round && abort_reach_cycle >= 0 && cycle > abort_reach_cycle) begin
+        fail($sformatf("credit of slice %0d slot %0d for a release after the abort write", slice, slot));
       end
       if (outstanding[slice][slot] == null) begin
         fail($sformatf("credit of slice %0d slot %0d, which holds no consumed tile", slice, slot));
