@@ -25,7 +25,9 @@ Tile
 
 A tile is 32 rows by 128 columns of MXFP4: E2M1 elements with one E8M0 scale
 for each 32 elements of a row. It arrives on one stack as 36 beats of 512 bits,
-back to back, and is never interleaved with another tile on that stack.
+and is never interleaved with another tile on that stack. The stack normally
+sends the 36 beats back to back, but ``d2dp_rx_valid`` may fall inside a tile,
+and the block waits for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +164,11 @@ of a job follow one global order in which each slice's numbers increase, and
 each stack sends its own tiles in that order. Under these rules the block
 cannot deadlock. The stacks send a job's tiles only after the job has started,
 and the host starts a job only after every stack has confirmed that no tile of
-an earlier job is still on its link.
+an earlier job is still on its link and that it has received every grant of
+the last reset or abort. A stack takes the first grant with
+``d2dp_crd_init`` after a reset or an abort as the end of its job: it drops
+the job's unsent tiles and sends nothing until the next job starts. Credits
+and grants reach a stack in the order in which the block returned them.
 
 Tile acceptance
 ~~~~~~~~~~~~~~~
@@ -198,7 +204,8 @@ sequence number of every slot whose scale words have been written with the
 head and registers the one-hot vector of the matching slot. The compare does
 not wait for the whole tile, so that the next tile's scale words can be read
 in the free cycles of its own header beats. A tile starts only once it is
-valid. A tile starts, and the head increments, in the cycle after the
+valid. In the cycle after a start the vector is empty, so that it never names
+the tile that has just started. A tile starts, and the head increments, in the cycle after the
 previous tile's last row read issues, once all of the following hold:
 
 1. a valid slot matches the head;
@@ -214,7 +221,8 @@ A tile starts when its row 0 read issues. A start that meets a write to bank
 group 0 moves one cycle later.
 
 The slot is released, ``rel_valid`` and ``rel_slot`` at the slice boundary, in
-the cycle after its last row read issues, and the slot is cleared in that
+the cycle after its last row read issues (the read that is actually issued,
+after any wait for a write), and the slot is cleared in that
 cycle. The credit reaches the stack's credit pins three clock edges after that
 last row read:
 
