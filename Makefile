@@ -16,8 +16,9 @@ export SLICE_SDC := $(abspath $(SLICE_SDC))
 export TOP_SDC := $(abspath $(TOP_SDC))
 
 SLICE_LANES ?= 128
+include flow/wse_slice/outline.mk
 SLICE_RESULTS := $(BUILD)/wse_slice/results/asap7/wse_slice/base
-SLICE_SLOW_LIB := $(SLICE_RESULTS)/wse_slice_slow.lib
+SLICE_SLOW_LIB := $(BUILD)/wse_slice/final/wse_slice_slow.lib
 SLICE_FILES := $(BUILD)/wse_slice/files.f
 TOP_FILES := $(BUILD)/wse/files.f
 SLICE_LIST ?= $(SLICE_FILES)
@@ -42,7 +43,7 @@ define orfs
 	  $(2)
 endef
 
-.PHONY: flow synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top clean-slice clean-top
+.PHONY: flow synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
 
 flow: place-top
 
@@ -64,8 +65,25 @@ place-slice:
 	$(call orfs,wse_slice,place,$(SLICE_SDC))
 
 abstract-slice: place-slice
-	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=slow ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_slow,$(SLICE_SDC))
-	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=fast ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_fast,$(SLICE_SDC))
+	for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory abstract-slice-corner ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+	mkdir -p $(BUILD)/wse_slice/final
+	cp $(SLICE_RESULTS)/wse_slice.lef $(SLICE_RESULTS)/wse_slice_slow.lib $(SLICE_RESULTS)/wse_slice_typical.lib \
+	  $(SLICE_RESULTS)/wse_slice_fast.lib $(BUILD)/wse_slice/final/
+
+abstract-slice-corner:
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_CORNER),$(SLICE_SDC))
+
+# Hand the furthest stage to sign-off as DEF, with the synthesized netlist
+FINAL_STAGE ?= 3_place
+
+final-%:
+	mkdir -p $(BUILD)/$*/final
+	DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(FINAL_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/final/$*.def \
+	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
+	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*_synth.v
+	grep "def:" $(BUILD)/$*/final/def.log
 
 # Top
 $(TOP_FILES): FORCE
@@ -98,6 +116,11 @@ REPORT_STAGE ?= 3_place
 paths-slice:
 	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(SLICE_SDC))
 
+# Global route congestion at the top's switch crossing
+congestion-top:
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  CONGESTION_GROUP='u_switch.*' RUN_LOG_NAME_STEM=congestion,$(TOP_SDC))
+
 vt-slice:
 	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/vt_share.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=vt_$(REPORT_STAGE),$(SLICE_SDC))
 
@@ -112,7 +135,7 @@ paths-top:
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(PLATFORM_LEF)/fakeram_256x128.lef $(SLICE_RESULTS)/wse_slice.lef
+  $(PLATFORM_LEF)/fakeram_256x128.lef $(BUILD)/wse_slice/final/wse_slice.lef
 PICTURE_STAGE ?= 3_place
 
 picture-%:

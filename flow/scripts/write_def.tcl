@@ -8,6 +8,12 @@ if {[info exists ::env(DEF_WITHOUT_SUPPLY)]} {
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
       odb::dbSWire_destroy $swire
     }
+    set bterm [[ord::get_db_block] findBTerm $net]
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
   }
 }
 write_def $::env(DEF_OUTPUT)

@@ -4,7 +4,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = wse
 export DESIGN_NICKNAME = wse
 export FLOW_DIR = $(PROJECT_DIR)/flow
-export SLICE_VIEWS = $(PROJECT_DIR)/build/wse_slice/results/asap7/wse_slice/base
+export SLICE_VIEWS = $(PROJECT_DIR)/build/wse_slice/final
 
 # Netlist, constraints and views
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/wse/synth/wse.v
@@ -22,12 +22,15 @@ export SLICE_GAP = 12.000
 export SLICE_END_GAP = 6.000
 export SOUTH_STRIP = 10.240
 export BAND_HEIGHT ?= 90.000
-export TOP_WIDTH = $(shell echo "4 * $(SLICE_WIDTH) + 3 * $(SLICE_GAP) + 2 * $(SLICE_END_GAP)" | bc)
-export TOP_HEIGHT = $(shell echo "x = $(SOUTH_STRIP) + $(SLICE_HEIGHT) + $(BAND_HEIGHT); scale = 0; (x / 0.27 + 1) * 0.27" | bc -l)
-export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 0.540 0.540 $(shell echo "$(TOP_WIDTH) - 0.540" | bc) $(shell echo "$(TOP_HEIGHT) - 0.540" | bc)
+export TOP_WIDTH := $(shell echo "4 * $(SLICE_WIDTH) + 3 * $(SLICE_GAP) + 2 * $(SLICE_END_GAP)" | bc)
+export TOP_HEIGHT := $(shell echo "x = $(SOUTH_STRIP) + $(SLICE_HEIGHT) + $(BAND_HEIGHT); scale = 0; (x / 0.27 + 1) * 0.27" | bc -l)
+export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := 0.540 0.540 $(shell echo "$(TOP_WIDTH) - 0.540" | bc) $(shell echo "$(TOP_HEIGHT) - 0.540" | bc)
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
+export RECEIVE_REGION = 80 30
+export SWITCH_REGION = 100 35
 export TOP_SRAM_CHANNEL = 10.0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
@@ -46,5 +49,6 @@ export SCAN_EXCLUDE = *_sync.stage1*
 
 # Placement
 export PLACE_DENSITY = 0.45
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

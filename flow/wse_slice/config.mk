@@ -14,12 +14,13 @@ export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # Floorplan
 include $(FLOW_DIR)/wse_slice/outline.mk
-export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
-export CORE_AREA = 0.540 0.540 $(shell echo "$(SLICE_WIDTH) - 0.540" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.540" | bc)
+export DIE_AREA := 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA := 0.540 0.540 $(shell echo "$(SLICE_WIDTH) - 0.540" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.540" | bc)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/slice_tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl

@@ -1,0 +1,59 @@
+# Top placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_ly [$core yMin]
+set core_uy [$core yMax]
+set strip_top [expr {round(($::env(SOUTH_STRIP) - 1.08) * $dbu)}]
+set band_bottom [expr {round(($::env(SOUTH_STRIP) + $::env(SLICE_HEIGHT) + 1.08) * $dbu)}]
+set slice_pitch [expr {$::env(SLICE_WIDTH) + $::env(SLICE_GAP)}]
+
+# Make an inclusive region and put the cells whose names match into it
+proc make_region {block name box patterns} {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "top regions: $name holds $count cells"
+}
+
+# Keep each stack's port and credit registers in the strip under its slice,
+# and its receive FIFO at the foot of the band above that slice, on the side
+# toward the switch. The placer keeps every other cell out of a region, so
+# the boxes are sized for their cells at about half density.
+lassign $::env(RECEIVE_REGION) receive_width receive_height
+set receive_width [expr {round($receive_width * $dbu)}]
+set receive_top [expr {$band_bottom + round($receive_height * $dbu)}]
+for {set stack 0} {$stack < 4} {incr stack} {
+  set left [expr {round(($::env(SLICE_END_GAP) + $stack * $slice_pitch) * $dbu)}]
+  set right [expr {$left + round($::env(SLICE_WIDTH) * $dbu)}]
+  set prefix "g_rx\\\[$stack\\\].u_rx."
+  make_region $block strip_$stack [list $left $core_ly $right $strip_top] \
+    [list "${prefix}strip_*" "${prefix}u_strip_gate*" "${prefix}crd_*"]
+  if {$stack < 2} {
+    set box [list [expr {$right - $receive_width}] $band_bottom $right $receive_top]
+  } else {
+    set box [list $left $band_bottom [expr {$left + $receive_width}] $receive_top]
+  }
+  make_region $block receive_$stack $box \
+    [list "${prefix}g_entry*" "${prefix}*select*" "${prefix}head_*" "${prefix}count*" "${prefix}*pointer*"]
+}
+
+# Put the switch and the credit manager at the foot of the band, above the
+# channel between slices 1 and 2
+lassign $::env(SWITCH_REGION) switch_width switch_height
+set middle [expr {round(($::env(SLICE_END_GAP) + 2 * $slice_pitch - $::env(SLICE_GAP) / 2.0) * $dbu)}]
+set half_width [expr {round($switch_width / 2.0 * $dbu)}]
+make_region $block switch [list [expr {$middle - $half_width}] $band_bottom [expr {$middle + $half_width}] \
+  [expr {$band_bottom + round($switch_height * $dbu)}]] [list "u_switch.*" "u_credit.*"]
