@@ -222,6 +222,7 @@ package wse_tb_pkg;
   // Stack pacing and progress
   int stack_gap_percent = 0;
   int stack_gap_max = 0;
+  int stack_beat_gap_percent = 0;
   bit stack_busy [STACKS];
   int stack_ready_low [STACKS];
   longint unsigned bench_seed = 1;

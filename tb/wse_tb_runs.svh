@@ -143,6 +143,7 @@
     start_job(2, 1'b0, job);
     stack_gap_percent = 40;
     stack_gap_max = 60;
+    stack_beat_gap_percent = 5;
     result_ready_percent = 70;
     counts = '{12, 12, 12, 12};
     queue_random_job(job, counts, 300, DATA_TYPICAL);
@@ -152,6 +153,7 @@
     // Every stack sends to slice 2, then every stack to slice 0
     note("ooo: four stacks contend for slice 2, then for slice 0, C = 1");
     stack_gap_percent = 0;
+    stack_beat_gap_percent = 0;
     result_ready_percent = 85;
     start_job(1, 1'b1, job);
     for (int round = 0; round < 2; round++) begin
@@ -730,6 +732,7 @@
       fail($sformatf("ACT_OVERRUN: %0d beats past 512 accepted, expected 8", act_model.overrun_beats));
     end
     expect_error(ADDR_ERR_JOB, 32'h1 << JOB_ACT_OVERRUN, "ACT_OVERRUN");
+    expect_register(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "ACT_OVERRUN: tlast ended the load");
     start_job(1, 1'b1, job);
     abort_job("ACT_OVERRUN");
     expect_register(ADDR_STATUS, 32'h0000_0006, 32'h0000_0004, "ACT_OVERRUN: the abort discarded the load");
@@ -739,6 +742,7 @@
   task automatic abort_mid_tile();
     wse_job job;
     int counts [SLICES];
+    logic [31:0] discarded;
     note("errors: abort while tiles are in flight on every stack");
     start_job(1, 1'b1, job);
     counts = '{8, 8, 8, 8};
@@ -748,6 +752,9 @@
     wait_stacks_idle(1000, "abort mid-tile");
     send_stale_tiles(3, "abort mid-tile");
     expect_register(ADDR_ERR_TILE, 32'hFFFF_FFFF, 32'h0, "abort mid-tile: ERR_TILE");
+    csr_read(ADDR_DISCARDS, discarded);
+    expect_start_refused(0, 1'b1, "abort mid-tile: start with C = 0");
+    expect_register(ADDR_DISCARDS, 32'h0000_FFFF, discarded, "DISCARDS after a refused start");
     check_slots_free("abort mid-tile");
     expect_register(ADDR_DISCARDS, 32'h0000_FFFF, 32'h0, "DISCARDS after a job start");
   endtask
@@ -804,6 +811,12 @@
     previous = scoreboard.normal_credits;
     wait_cycles(1000);
     note($sformatf("backpressure: %0d releases while results were held", scoreboard.normal_credits - previous));
+
+    // Each slice can finish one tile in flight, two row blocks into its drain
+    // and one more into the top's 8-beat buffer and assembly register
+    if (scoreboard.normal_credits - previous > 4 * SLICES) begin
+      fail("backpressure: slices went on consuming tiles with no room for results");
+    end
     result_hold_low = 0;
     wait_job_done(6000, "backpressure");
     check_job_end(job, "backpressure");
@@ -813,6 +826,7 @@
     result_ready_percent = 30;
     stack_gap_percent = 30;
     stack_gap_max = 20;
+    stack_beat_gap_percent = 10;
     load_vector(16, DATA_TYPICAL);
     start_job(2, 1'b0, job);
     begin
@@ -847,6 +861,25 @@
       send_stale_tiles(2, "resets: stale tiles");
       check_slots_free("resets: after the core reset", 1'b0);
     end
+
+    // An abort in the first cycle after a reset stops its grants, and a
+    // full round of grants follows
+    note("resets: abort during the grants after a core reset");
+    core_reset(16);
+    scoreboard.abort_issued();
+    begin
+      logic [31:0] ignored;
+      bit done;
+      u_csr.access(1'b1, ADDR_CTRL, ctrl_word(1'b0, 1'b1, 1'b0, 0), ignored, done, 1'b1);
+      if (!done) begin
+        fail("resets: abort right after a reset did not complete");
+      end
+    end
+    scoreboard.abort_acknowledged();
+    wait_grants("abort during the grants");
+    wait_cycles(4);
+    expect_register(ADDR_STATUS, 32'h0000_1F1F, 32'h0000_1F00, "resets: STATUS after an abort during the grants");
+    check_slots_free("resets: after an abort during the grants", 1'b0);
 
     // Register reset alone while the core runs a job
     note("resets: register reset alone during a job");
@@ -984,6 +1017,7 @@
     int counts [SLICES];
     note("numerics: extreme activations and scales, C = 2");
     act_gap_percent = 10;
+    stack_beat_gap_percent = 3;
     load_extreme_vector(16);
     start_job(2, 1'b0, job);
     counts = '{8, 8, 8, 8};

@@ -165,6 +165,8 @@ package wse_tb_scoreboard_pkg;
 
     // Credit grants
     bit granting [SLICES];
+    bit restart_pending [SLICES];
+    bit extra_round [SLICES];
     int grant_next [SLICES];
     longint last_grant_cycle [SLICES];
 
@@ -183,6 +185,8 @@ package wse_tb_scoreboard_pkg;
       abort_reach_cycle = -1;
       for (int s = 0; s < SLICES; s++) begin
         granting[s] = 0;
+        restart_pending[s] = 0;
+        extra_round[s] = 0;
         grant_next[s] = 0;
         last_grant_cycle[s] = -1;
       end
@@ -213,6 +217,9 @@ package wse_tb_scoreboard_pkg;
         end
       end
       clear_slices();
+      for (int s = 0; s < SLICES; s++) begin
+        extra_round[s] = 0;
+      end
       job = started;
       results_open = 1;
       tracking = 1;
@@ -229,26 +236,37 @@ package wse_tb_scoreboard_pkg;
       abort_round = 0;
       for (int s = 0; s < SLICES; s++) begin
         granting[s] = 0;
+        restart_pending[s] = 0;
+        extra_round[s] = 0;
       end
     endfunction
 
     function void reset_released();
       for (int s = 0; s < SLICES; s++) begin
         granting[s] = 1;
+        restart_pending[s] = 0;
+        extra_round[s] = 0;
         grant_next[s] = 0;
         last_grant_cycle[s] = -1;
       end
     endfunction
 
-    // Abort written: grants may begin before the register port acknowledges
+    // Abort written: grants may begin before the register port acknowledges.
+    // A round still going on is cut short and a full round follows. Whether
+    // the abort reached the block before, during or after that round cannot
+    // be seen, so a round that ends whole may be followed by one more.
     function void abort_issued();
       tracking = 0;
       abort_round = 1;
       abort_reach_cycle = -1;
       for (int s = 0; s < SLICES; s++) begin
-        granting[s] = 1;
-        grant_next[s] = 0;
-        last_grant_cycle[s] = -1;
+        if (granting[s]) begin
+          restart_pending[s] = 1;
+        end else begin
+          granting[s] = 1;
+          grant_next[s] = 0;
+          last_grant_cycle[s] = -1;
+        end
       end
     endfunction
 
@@ -290,6 +308,15 @@ package wse_tb_scoreboard_pkg;
       end
       if (init) begin
         init_credits++;
+        if (restart_pending[slice] && slot == 0 && grant_next[slice] > 0) begin
+          restart_pending[slice] = 0;
+          grant_next[slice] = 0;
+        end
+        if (!granting[slice] && extra_round[slice] && slot == 0) begin
+          extra_round[slice] = 0;
+          granting[slice] = 1;
+          grant_next[slice] = 0;
+        end
         if (!granting[slice]) begin
           fail($sformatf("init grant of slice %0d slot %0d outside a grant round", slice, slot));
         end else begin
@@ -302,6 +329,8 @@ package wse_tb_scoreboard_pkg;
           grant_next[slice] = slot + 1;
           if (slot == SLOTS - 1) begin
             granting[slice] = 0;
+            extra_round[slice] = restart_pending[slice];
+            restart_pending[slice] = 0;
           end
         end
         last_grant_cycle[slice] = cycle;

@@ -24,6 +24,7 @@ module wse_tb_stack #(
   wse_tile current;
   int beat_index;
   int gap;
+  int beat_gap;
   bench_random pacing;
 
   initial begin
@@ -33,6 +34,7 @@ module wse_tb_stack #(
     current = null;
     beat_index = 0;
     gap = 0;
+    beat_gap = 0;
     pacing = null;
     foreach (credit[s, k]) begin
       credit[s][k] = 0;
@@ -118,6 +120,8 @@ module wse_tb_stack #(
           gap = pacing.range(1, stack_gap_max);
         end
         current = null;
+      end else if (stack_beat_gap_percent > 0 && pacing.chance(stack_beat_gap_percent)) begin
+        beat_gap = pacing.range(1, 3);
       end
     end
 
@@ -138,8 +142,12 @@ module wse_tb_stack #(
       end
     end
 
-    // Drive the beat
-    if (current != null) begin
+    // Drive the beat, or pause inside the tile
+    if (beat_gap > 0) begin
+      beat_gap--;
+      rx_valid <= 1'b0;
+      rx_first <= 1'b0;
+    end else if (current != null) begin
       rx_valid <= 1'b1;
       rx_first <= (beat_index == 0);
       rx_data <= current.beat(beat_index);
