@@ -22,3 +22,6 @@ define synthesize
 	$(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
 	grep -E "^synthesis:|FLOW-040" $(4)/synth.log
 endef
+
+# Hooks that use the layout tool's own commands
+export LONG_NETS_TCL := $(PROJECT_DIR)/tools/hooks/long_nets.tcl
