@@ -43,9 +43,16 @@ define orfs
 	  $(2)
 endef
 
-.PHONY: flow synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
+.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
 
-flow: place-top
+flow:
+	$(MAKE) synth-slice
+	$(MAKE) place-slice
+	$(MAKE) abstract-slice
+	$(MAKE) final-wse_slice
+	$(MAKE) synth-top
+	$(MAKE) place-top
+	$(MAKE) final-wse
 
 # Slice
 $(SLICE_FILES): FORCE
@@ -115,6 +122,7 @@ REPORT_STAGE ?= 3_place
 
 paths-slice:
 	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(SLICE_SDC))
+	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_FUNC=1 RUN_LOG_NAME_STEM=paths_func_$(REPORT_STAGE),$(SLICE_SDC))
 
 # Global route congestion at the top's switch crossing
 congestion-top:
@@ -129,6 +137,7 @@ vt-top:
 
 paths-top:
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(TOP_SDC))
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_FUNC=1 RUN_LOG_NAME_STEM=paths_func_$(REPORT_STAGE),$(TOP_SDC))
 
 # Layout pictures, drawn from DEF because the viewer can't read the layout
 # tool's database
@@ -137,13 +146,15 @@ PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc
   $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_LEF)/fakeram_256x128.lef $(BUILD)/wse_slice/final/wse_slice.lef
 PICTURE_STAGE ?= 3_place
+PICTURE_WIDTH ?= 1200
 
 picture-%:
 	mkdir -p $(BUILD)/$*/pictures
 	DEF_WITHOUT_SUPPLY=1 DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def \
 	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/pictures/def.log 2>&1
 	rm -f $(BUILD)/$*/pictures/$(PICTURE_STAGE).png
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(if $(filter wse,$*),0.5,0.2) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),0.1) \
 	  PICTURE_DEF=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$*/pictures/$(PICTURE_STAGE).png \
 	  timeout 900 $(OPENROAD_GUI) -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/pictures/picture.log 2>&1
 	grep "picture:" $(BUILD)/$*/pictures/picture.log
+	magick $(BUILD)/$*/pictures/$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH)x -colors 64 $(BUILD)/$*/pictures/$(PICTURE_STAGE)_small.png

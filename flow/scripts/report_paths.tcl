@@ -4,7 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_paths.txt
+# Time the functional mode as sign-off does, with scan_en held low
+if {[info exists ::env(REPORT_FUNC)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_paths[expr {[info exists ::env(REPORT_FUNC)] ? "_func" : ""}].txt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

@@ -57,3 +57,20 @@ set middle [expr {round(($::env(SLICE_END_GAP) + 2 * $slice_pitch - $::env(SLICE
 set half_width [expr {round($switch_width / 2.0 * $dbu)}]
 make_region $block switch [list [expr {$middle - $half_width}] $band_bottom [expr {$middle + $half_width}] \
   [expr {$band_bottom + round($switch_height * $dbu)}]] [list "u_switch.*" "u_credit.*"]
+
+# Keep each activation SRAM's read register and its clock gate in the
+# channel on the SRAM's pin side, since the SRAM output goes straight into it
+set channel [expr {round($::env(TOP_SRAM_CHANNEL) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  regexp {g_sram\[(\d)\]} [string map {\\ ""} [$inst getName]] -> index
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set area [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+  } else {
+    set area [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  make_region $block sram_$index $area [list "u_act_store.g_sram\\\[$index\\\].*"]
+}

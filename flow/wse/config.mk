@@ -48,6 +48,11 @@ export SCAN_BLOCKS = u_slice0:0 u_slice1:8 u_slice2:16 u_slice3:24
 export SCAN_EXCLUDE = *_sync.stage1*
 
 # Placement
+# Each stack's beats run unbuffered on M7 over its slice, from the strip
+# registers to the receive FIFO in the band.
+export PRE_GLOBAL_PLACE_TCL = $(LONG_NETS_TCL)
+export LONG_NETS = g_rx*u_rx.strip_data*
+export LONG_NET_LAYERS = M7
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
