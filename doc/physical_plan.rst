@@ -1,0 +1,428 @@
+Tarim-WSE physical plan
+=======================
+
+Tarim-WSE is built in ASAP7 as two levels. The slice ``wse_slice`` is
+hardened once and placed four times in the top ``wse``, which holds the
+receive paths, the switch, the credit manager, the activation store, the
+result assembly and the register port. This document gives the floorplan,
+power grid, scan chains and clock plan as they are built, and derives the
+main sizes. You build each step with the targets in `Building the layout`_.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The outline comes from the first synthesis at ``LANES`` = 128 (run s01 in
+``runs/``), at 56% utilization and about 1:1.6, tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard cells
+     - 78,444 cells, 23,113 of them flops, 12,317 um2
+   * - scan flops
+     - 23,113 x 0.0729 um2 more for SDFHx1 than DFFHQNx1, 1,685 um2
+   * - SRAMs
+     - 8 x 16.72 x 84.0 um, 11,236 um2
+   * - core at 56%
+     - 25,238 / 0.56 = 45,068 um2, 167.8 x 268.5 um at 1:1.6
+   * - die
+     - 168.912 x 267.84 um (45,242 um2)
+   * - core
+     - 167.832 x 266.76 um, 0.54 um inside the die, 56.4% utilized
+
+The die width is a multiple of 0.432 um, so that the site (0.054 um) and the
+M5 pitch (0.048 um) both divide it, and its height a multiple of 8.64 um,
+which the row height (0.27 um) and three M6 pitches (0.192 um) divide. That
+keeps the free M6 tracks in the same place in every slice.
+
+Columns and rows
+~~~~~~~~~~~~~~~~
+
+The core is cut into four columns of 41.96 um, one for each MX block. Column
+j holds SRAM j of both bank groups at its east side, bank group 0 over bank
+group 1, in orientation R0, so that the SRAM pins (all on the LEF's left
+edge, on M4) face west. The 25.2 um channel west of the SRAMs takes the
+block's read registers, lanes and its share of the shadow register. The SRAM
+x positions are multiples of the M5 pitch and their y positions multiples of
+2.16 um, which puts every SRAM pin on an M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - y (um)
+     - contents
+   * - port strip
+     - 258.96 to 267.30
+     - input and output registers of every slice pin
+   * - bank group 0
+     - 174.96 to 258.96
+     - SRAM j of group 0 in column j, channels west of them
+   * - bank group 1
+     - 88.56 to 172.56
+     - SRAM j of group 1 in column j, channels west of them
+   * - row
+     - 0.54 to 88.56
+     - ends of the adder trees, four-block sum, accumulators, drain
+
+Rows are cut 1.08 um beside and 0.54 um above and below each SRAM.
+
+Pins
+~~~~
+
+Every slice pin is on the north edge, on M5, spread evenly over the column
+that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - ports
+     - pins
+   * - 0
+     - ``in_data[127:0]``, result stream, ``scan_in`` and ``scan_out`` 0 and 1
+     - 215
+   * - 1
+     - ``in_data[255:128]``, ``in_valid``, ``in_first``, ``in_cut``, job
+       control, ``clk``, ``rst_n``, scan 2 and 3
+     - 146
+   * - 2
+     - ``in_data[383:256]``, release, head, errors, ``idle``, ``abort_done``,
+       ``scan_en``, scan 4 and 5
+     - 162
+   * - 3
+     - ``in_data[511:384]``, activation stream, scan 6 and 7
+     - 198
+
+The activation stream sits over column 3 because the shadow register takes
+each beat into word 31, at column 3, and shifts it west.
+
+Routing layers and free tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice routes on M2 to M6 (clocks from M4). M6 runs east to west at a
+0.064 um pitch, and the slice makes its M6 tracks as two patterns at
+0.192 um, starting at 0.016 and 0.080 um. The track at 0.144 + 0.192 k is
+never made, so 1,395 of the 4,185 M6 tracks over a slice stay free for the
+top. The abstract obstructs M1 to M5 over the whole slice (but the 0.3 um
+strip of pins at the north edge), and M6 only on the slice's own tracks.
+
+Supply
+~~~~~~
+
+The M6 width rules allow 0.032 um or at least 0.16 um, and any wire wider
+than 0.032 um needs 0.072 um of spacing, which would take the free track
+beside it. The slice's M6 supply is therefore single-track wires on its own
+tracks, and its wide supply metal is on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+   * - M1, M2
+     - rails along the rows
+   * - M5
+     - 0.12 um straps, a VDD and VSS pair every 4.32 um, joined to the rails
+       and to the SRAMs' M4 supply pins
+   * - M6
+     - 0.032 um wires over the die's width, VDD on the first and VSS on the
+       second track of every eighth group of three (173 of each, 1.536 um
+       apart), two cuts at each M5 crossing (13,494 for each net)
+
+The M6 wires are the slice's supply pins. The grid generator makes no via
+into a 0.032 um wire, so the M6 wires and their cuts are drawn by the
+floorplan script, which also checks that no supply metal lies on a free
+track.
+
+Top
+---
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - width
+     - 4 x 168.912 + 3 x 12 + 2 x 6 = 723.648 um
+   * - south strip
+     - 10.24 um, a multiple of the M6 pitch so the slices' free tracks fall
+       on the top's tracks
+   * - slices
+     - 267.84 um, at x = 6.0, 186.912, 367.824 and 548.736 um
+   * - band
+     - 90.2 um, from 278.08 um to the die's top
+   * - height
+     - 368.28 um, a whole number of rows
+   * - area
+     - 266,505 um2
+
+The slices stand in a row on the south strip, 12 um apart, with 6 um at the
+west and east ends, all in R0. Their x positions are multiples of the M5
+pitch, so their pins fall on the top's M5 tracks.
+
+The band holds the activation store's eight SRAMs upright, four at each end
+of the band, in buffer order: SRAMs 0 to 3 (buffer 0) at the west end in
+orientation MY, so that their pins face east, and SRAMs 4 to 7 (buffer 1) at
+the east end in R0, pins facing west. Each SRAM has a 10 um channel on its
+pin side for its input and read registers. An SRAM is 84 um high, which sets
+the band at about 90 um. No SRAM stands on the crossing at the switch.
+
+Placement regions keep the units where the data flow wants them. Each is
+inclusive, so other cells may use it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box
+     - cells
+   * - ``strip_p``
+     - the south strip under slice p
+     - stack p's port registers, their clock gate and its credit return
+       registers
+   * - ``receive_p``
+     - 80 x 30 um at the foot of the band above slice p, on the side toward
+       the switch
+     - stack p's receive FIFO, its read selects and head registers
+   * - ``switch``
+     - 100 x 35 um at the foot of the band, centred over the channel between
+       slices 1 and 2
+     - the switch and the credit manager
+   * - ``sram_k``
+     - the 10 um channel on SRAM k's pin side
+     - SRAM k's read register and its clock gate
+
+The placer keeps other cells out of a region, so each box is sized for its
+cells at about half density. A region over the whole band pushed the
+activation store into the channels (run t03).
+
+Each stack's beats run from the strip registers to the receive FIFO over
+their own slice on M7 without buffers, about 270 um. The 4,096 nets of that
+run (each register's output and the net behind its inverter) are held to M7
+before global placement, so that repair times them as that wire instead of
+buffering them through the channels.
+
+Pins
+~~~~
+
+Stack p's receive and credit ports (536 pins) lie on the south edge under
+slice p, on M5. Each slice's eight scan chain ports lie on the north edge
+above that slice. The AXI4-Stream ports, the register port, the clocks,
+resets, ``scan_en`` and the top's own scan ports gather at the north edge's
+centre, with ``clk`` in the middle, the activation stream to its west and
+the result stream to its east.
+
+Routing and the switch crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and uses M8 and M9 for supply. At the
+switch's two sides, about 2,500 wires cross: 2,048 flit wires (two stacks in
+and two slice outputs on each side) and about 450 others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracks across the crossing
+     - count
+   * - band M4 (90.2 um at 0.048 um)
+     - 1,879
+   * - band M6 (90.2 um at 0.064 um), less 16% under the M6 straps
+     - 1,180
+   * - free M6 tracks over a slice
+     - 1,395
+   * - total
+     - 4,454
+
+By that count the crossing would need about 56% of its tracks. Global
+route of the placed top (run t05) shows more demand: about 2,700 guides on
+M4 and 1,700 on M6 cross each side of the switch in the band, against 1,879
+and about 1,180 tracks, while the free M6 tracks over the slices carry only
+about 750. The activation store's read and write data, which run from the
+streams and the AXI port at the centre to the SRAMs at both ends, add about
+1,300 wires to the plan's count. 10.6% of the die is over its routing
+capacity, half of the overflow horizontal in the band's centre. The crossing
+is not yet routable, and `Open items`_ lists what is left to try.
+
+Power grid
+----------
+
+The top's grid is M1 and M2 rails, M5 and M6 straps outside the slices, M7
+straps over the whole die, and an M8 and M9 mesh that is the top's supply pin
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top
+   * - M5
+     - 0.12 um, VDD and VSS every 4.32 um
+   * - M6
+     - 0.288 um, VDD and VSS every 5.4 um, not over the slices
+   * - M7
+     - 0.544 um, VDD and VSS every 10.8 um, also over the slices
+   * - M8, M9
+     - 1.6 um, VDD and VSS every 21.6 um, the supply pins
+
+Where an M7 strap crosses a slice's M6 supply wire of its net, the floorplan
+script draws seven V6 cuts 0.078 um apart across the strap (65,100 for each
+net over the four slices), because the grid generator makes none into a
+0.032 um wire. Cuts between M6 and M7 straps are 0.078 um apart and between
+M8 and M9 0.114 um apart, as the design rules ask.
+
+The static IR drop limit is 2.5% of the supply per rail for both levels
+together. It is split as 1.0% inside a slice, fed at its M6 pins, and 1.5%
+in the top, fed at its M9 straps, with 5 mW for each SRAM. Neither share has
+been analyzed yet.
+
+Scan
+----
+
+Every flop but the synchronizers' first stages is a scan flop. The flow
+swaps each DFFHQN for the SDFH of the same drive and threshold voltage after
+the floorplan, under the same name, with ``SE`` on ``scan_en``. After global
+placement it cuts each clock domain's flops into vertical strips of equal
+count, one chain each, and runs each chain down the strip's west half and
+back up its east half in bands of 5.4 um, so that it starts and ends near its
+ports at the north edge. SDFH has only an inverted output, so every flop in a
+chain inverts the shifted data. No chain ends on a synchronizer's first
+stage, since those stay plain flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 7 in each slice, brought out at the top as 8s to 8s + 7
+     - ``clk``
+     - 2,889 or 2,890
+   * - 32 to 38
+     - ``clk``
+     - 2,820 or 2,821
+   * - 39
+     - ``reg_clk``
+     - 67
+
+The four first stages (``u_core_reset_sync``, ``u_reg_reset_sync``,
+``u_regs.u_ack_sync`` and ``u_regs.u_request_sync``) are off the chains. Each
+level writes its chains, with first and last flop, to ``scan_chains.txt``
+in its reports folder.
+
+Clocks
+------
+
+The layout so far has ideal clocks. The clock tree is to be built as
+follows. ``clk`` enters at the north edge's centre. The top's tree drives
+the band's flops, the south strip's flops through the channels between the
+slices, the eight top SRAMs and the four slices' clock pins, which are
+balanced against the insertion delay in the slice's timing view. ``reg_clk``
+drives only the register side of ``wse_regs``.
+
+Each SRAM's clock is to arrive about 40 ps before the clocks of its input
+flops, which covers the SRAM's 50 ps hold at the fast corner. The SRAM clock
+pins are therefore taken off the register tree before it is built and hung
+on an earlier branch of their own. The input flops of each SRAM sit in the
+channel on its pin side, within a few micrometres of its pins, and the
+channel leaves room for that branch's buffer.
+
+Placed results
+--------------
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) on estimated wires with
+ideal clocks, against the placed goal of -37 ps at 740 ps. At the top it is
+given in the functional mode, with ``scan_en`` held low as sign-off holds
+it. Both levels end placement with a setup repair that leaves hold to the
+clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``wse_slice``
+     - ``wse``
+   * - die
+     - 168.912 x 267.84 um, 45,242 um2
+     - 723.648 x 368.28 um, 266,505 um2
+   * - synthesized cells
+     - 78,452
+     - 41,508 (with 4 slices and 8 SRAMs)
+   * - placed standard cells
+     - 82,498
+     - 70,044
+   * - worst setup slack
+     - +26.3 ps
+     - -12.8 ps
+   * - total negative slack
+     - 0 ps
+     - -111.5 ps
+   * - SLVT share of the cells
+     - 9.5%
+     - 18.1%
+   * - global route overflow
+     - not run
+     - 259,427 (10.6% of the die over capacity)
+
+.. image:: images/wse_slice_placed.png
+   :width: 40%
+
+.. image:: images/wse_placed.png
+   :width: 100%
+
+Open items
+----------
+
+The layout has no clock tree, routing, hold repair or IR analysis yet, so
+these results rest on estimated wires, ideal clocks, the SRAMs' typical-only
+view derated by 10%, and, at the top, a slice view written from its
+placement. Each is an estimate until the routed views replace it.
+
+At the top, the switch crossing overflows at global route. What is left to
+try is a higher band (each 10 um adds about 360 tracks), signal routing on
+M8 over the band, and keeping each side's activation SRAMs and streams
+apart so that fewer of their words cross the switch.
+
+With ``scan_en`` free, as the flow's constraints leave it, the setup view
+at 740 ps includes the scan enable's tree to every flop, which no mode times
+and which no repair should chase (-735.9 ps at the top).
+
+Building the layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it makes
+   * - ``make synth-slice``
+     - the slice netlist in ``build/wse_slice/synth/``
+   * - ``make place-slice``
+     - the slice floorplan, grid, scan and placement
+   * - ``make abstract-slice``
+     - the slice LEF and its slow, typical and fast timing views, each
+       written in a session of its own, in ``build/wse_slice/final/``
+   * - ``make synth-top``, ``make place-top``
+     - the same for the top, on the slice's views
+   * - ``make flow``
+     - every step as far as the flow goes
+   * - ``make final-LEVEL``
+     - the placed DEF and the netlist that sign-off reads
+   * - ``make paths-slice``, ``make paths-top``, ``make vt-slice``,
+       ``make vt-top``, ``make congestion-top``
+     - worst paths, threshold voltage shares and the global-route crossing
+       count of a saved stage (``REPORT_STAGE``, default ``3_place``)
+   * - ``make picture-LEVEL``
+     - a picture of a saved stage
+
+Each stage is saved in ``build/LEVEL/results/``, and a new netlist or
+constraint file starts the level over. The tools that run each step are
+listed in ``tools/README.rst``.

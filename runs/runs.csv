@@ -1,0 +1,10 @@
+run,level,stage,timing,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+s01,wse_slice,synthesis,estimate,7,0,,,,23324,78452,s01_slice_first_synthesis.rst
+s02,wse_slice,placement,scan_en free,-54.9,-801.2,-11.2,,,25821,,s02_slice_first_placement.rst
+s03,wse_slice,placement,scan_en free,26.3,0.0,-6.2,,,25821,82498,s02_slice_first_placement.rst
+t01,wse,synthesis,estimate,0,0,,,,118948,41508,t01_top_first_synthesis.rst
+t02,wse,placement,scan_en free,-293.8,-214105.2,-5.4,,,205508,,t02_top_placement_regions.rst
+t03,wse,placement,scan_en free,-3063.0,-6425059.6,1.0,,,,,t02_top_placement_regions.rst
+t04,wse,placement,functional,-61.2,-719.4,-11.1,,,,,t02_top_placement_regions.rst
+t05,wse,global route,functional,-12.8,-111.5,-10.7,259427,,,70044,t05_top_crossing.rst
+t06,wse,global route,functional,-143.3,-22781.6,-11.4,575764,,,,t05_top_crossing.rst

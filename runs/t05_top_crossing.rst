@@ -1,0 +1,106 @@
+t05, t06: the top's switch crossing at global route
+===================================================
+
+For t05 the top kept the regions of t04 and added three things. Each stack's
+beats from the strip registers to the FIFO (4,096 nets) are held to M7, so
+that repair treats them as the unbuffered M7 run over the slice that the plan
+has, in place of the chains of buffers through the channels that t04 built.
+Each activation SRAM's read register stays in the 10 um channel on its pin
+side. The setup repair after placement holds ``scan_en`` low, as sign-off's
+functional mode does: with ``scan_en`` free, its tree to every flop of the
+die is timed at 740 ps, which no mode asks for (shift runs at 5 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS functional
+     - TNS functional
+     - WNS with scan_en free
+     - overflow
+     - die over 100%
+   * - t04
+     - -61.2 ps
+     - -719.4 ps
+     - -171.6 ps
+     - not routed
+     -
+   * - t05
+     - -12.8 ps
+     - -111.5 ps
+     - -735.9 ps
+     - 259,427
+     - 10.6%
+   * - t06
+     - -143.3 ps
+     - -22,781.6 ps
+     - -755.7 ps
+     - 575,764
+     - 14.9%
+
+t05's functional misses are 17 bits of the result assembly's lane data and
+three SRAM write enables, all under 13 ps. Its SLVT share is 18.1% of 70,044
+cells.
+
+Global route of t05 (M2 to M7, the platform's 25% adjustment) overflows:
+
+.. code-block:: text
+
+   Layer   Resource    Demand   Usage (%)   Max H / Max V / Total Congestion
+   M2       1870283    961048     51.39%        7 /  0 /  56623
+   M4       1870025   1163785     62.23%        8 /  0 /  59848
+   M6       2433562   1106658     45.47%        9 /  0 /  73501
+   M7       4311294   1211897     28.11%        0 / 14 /  35168
+   Total   14982118   6263229     41.80%       24 / 54 / 259427
+   Tightest area (368.2, 273.6) (370.5, 275.9) um: 517% of what detailed
+   routing can fill; 10.6% of the die is above 100%.
+
+Of the overflow in the 20,000 gcells that the congestion report lists,
+half is horizontal in the band's centre (63,312), and most of the rest is
+vertical in the channels (19,065) and over the tops of the slices next to
+the switch. The guides that cross the switch's west and east sides (x =
+311.9 and 411.8 um) count the demand at the crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks across the band at one side
+     - guides at 311.9 um
+     - guides at 411.8 um
+   * - M4, band
+     - 1,879
+     - 2,666
+     - 2,703
+   * - M6, band (less the straps)
+     - about 1,180
+     - 1,616
+     - 1,733
+   * - M2, band (shared with the cells' pins)
+     -
+     - 2,640
+     - 2,895
+   * - M6 over the slices (free tracks)
+     - 1,395
+     - 770
+     - 726
+
+The nets that cross either side come from the switch (2,231), the four
+receive FIFOs (3,401, of which those of stacks 1 and 2 include their own
+inner nets, since their regions touch the sides), the activation SRAMs' read
+data (846) and write data (491), the slices' outputs (about 470) and
+``scan_en`` (86). The plan counted 2,048 flit wires and about 450 others.
+The activation store's read and write data, which must reach both ends of
+the band from the streams and the AXI port at the centre, add about 1,300
+that it did not count. The free M6 tracks over the slices are barely half
+used, because the router reaches them only by leaving the band.
+
+t06 stretched the switch's region over the band's whole height to widen the
+crossing. The other units were pushed out of the centre, the overflow more
+than doubled and timing got worse, so t05's regions stand.
+
+The crossing is over capacity at global route, which is the risk DR-11
+named. Not tried yet: a higher band, signal routing on M8 in the band, the
+activation streams and their SRAMs split by side, and a routability-driven
+density for the band's centre. Not checked: detailed routing, hold, clock
+tree, the fast corner.
