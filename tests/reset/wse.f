@@ -1,0 +1,26 @@
+tb/models/fakeram_256x128.sv
+tb/models/icg_asap7.sv
+rtl/common/wse_sync.sv
+rtl/common/wse_reset_sync.sv
+rtl/common/wse_clock_gate.sv
+rtl/common/wse_sram_256x128.sv
+rtl/slice/wse_lane.sv
+rtl/slice/wse_block_reduce.sv
+rtl/slice/wse_accum.sv
+rtl/slice/wse_datapath.sv
+rtl/slice/wse_act_reg.sv
+rtl/slice/wse_drain.sv
+rtl/slice/wse_rob.sv
+rtl/slice/wse_slice_wr.sv
+rtl/slice/wse_slot_ctrl.sv
+rtl/slice/wse_slice.sv
+rtl/top/wse_slice_arbiter.sv
+rtl/top/wse_switch.sv
+rtl/top/wse_rx.sv
+rtl/top/wse_credit.sv
+rtl/top/wse_act_stream.sv
+rtl/top/wse_act_store.sv
+rtl/top/wse_result.sv
+rtl/top/wse_regs.sv
+rtl/top/wse.sv
+tests/reset/reset_check_top.sv
