@@ -10,9 +10,7 @@ SLICE_NETLIST ?= $(BUILD)/wse_slice/synth/wse_slice.v
 TOP_NETLIST ?= $(BUILD)/wse/synth/wse.v
 SLVT_DESIGNS ?= $(SLICE_NETLIST) $(TOP_NETLIST)
 
-.PHONY: checks eqcheck-slice eqcheck-top reset-check-rtl reset-check-netlist slvt-check
-
-checks: reset-check-rtl eqcheck-slice eqcheck-top reset-check-netlist slvt-check
+.PHONY: eqcheck-slice eqcheck-top reset-check-rtl reset-check-netlist scan-check-slice scan-check-top slvt-check
 
 # Prove each level's netlist equal to its RTL
 eqcheck-slice: $(SLICE_FILES)
@@ -35,6 +33,14 @@ reset-check-rtl:
 reset-check-netlist:
 	POPPY=$(POPPY) tools/sim/reset_check.sh wse_slice netlist $(SLICE_NETLIST)
 	POPPY=$(POPPY) tools/sim/reset_check.sh wse netlist $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# Shift through every chain of stitched netlists, with the chain lengths
+# from the stitching reports
+scan-check-slice:
+	POPPY=$(POPPY) tools/sim/scan_check.sh wse_slice $(SLICE_NETLIST)
+
+scan-check-top:
+	POPPY=$(POPPY) tools/sim/scan_check.sh wse $(TOP_NETLIST) $(SLICE_NETLIST)
 
 # SLVT share of netlists or DEF files
 slvt-check:

@@ -25,14 +25,18 @@ mkdir -p "$work/in"
 echo "equivalence: $level, $netlist in $work"
 start=$(date +%s)
 
-# Write the inner stages of a fresh synthesis as hints
-SYNTH_TOP=$level SYNTH_OUT=$work/synth SYNTH_STAGES=$work/in/stages SYNTH_THREADS=$EQCHECK_THREADS \
-  ${GATESYN:-gatesyn} tools/eqcheck/stages.tcl > "$work/stages.log" 2>&1 \
-  || { tail -20 "$work/stages.log"; exit 1; }
-if cmp -s "$work/synth/$level.v" "$netlist"; then
-  echo "equivalence: hints from a synthesis that gives this netlist"
-else
-  echo "equivalence: hints from a fresh synthesis, which differs from this netlist"
+# Write the inner stages of a fresh synthesis as hints, where the job reads
+# them. The top's stages hold the slice as a library cell, which the
+# checker can't read beside the reference's box, so its job runs without.
+if grep -q "^hints:" "tools/eqcheck/$level.yaml"; then
+  SYNTH_TOP=$level SYNTH_OUT=$work/synth SYNTH_STAGES=$work/in/stages SYNTH_THREADS=$EQCHECK_THREADS \
+    ${GATESYN:-gatesyn} tools/eqcheck/stages.tcl > "$work/stages.log" 2>&1 \
+    || { tail -20 "$work/stages.log"; exit 1; }
+  if cmp -s "$work/synth/$level.v" "$netlist"; then
+    echo "equivalence: hints from a synthesis that gives this netlist"
+  else
+    echo "equivalence: hints from a fresh synthesis, which differs from this netlist"
+  fi
 fi
 
 # Write the reference from the design's file list, without the scan outputs

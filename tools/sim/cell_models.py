@@ -1,19 +1,24 @@
 #!/usr/bin/env python3
 """Write the ASAP7 cell models in every threshold flavour."""
 
+import argparse
 import glob
 import os
 import re
-import sys
 
 FLAVOURS = ("R", "L", "SL")
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: cell_models.py STDCELL_DIR OUTPUT")
-    source_dir, target = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source_dir", help="the platform's cell model folder")
+    parser.add_argument("target", help="model file to write")
+    parser.add_argument("--output-delay", type=float, default=0.0, metavar="NS",
+                        help="delay from each flop and latch to its output")
+    options = parser.parse_args()
+    source_dir, target = options.source_dir, options.target
     sources = sorted(glob.glob(os.path.join(source_dir, "asap7sc7p5t_*.v")))
+    sources.append(os.path.join(source_dir, "empty.v"))
     if not sources:
         raise SystemExit("cell_models: no cell models in %s" % source_dir)
 
@@ -25,6 +30,12 @@ def main():
         for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
             primitives.setdefault(match.group(1), match.group(0))
         text = re.sub(r"^primitive\s+\w+.*?^endprimitive\s*", "", text, flags=re.M | re.S)
+
+        # Delay the storage outputs, so that a flop behind a deeper clock
+        # path still samples the value from before the edge
+        if options.output_delay > 0:
+            text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);",
+                          r"\1buf #(%g) (\2, \3);" % options.output_delay, text, flags=re.M)
         modules.append((os.path.basename(path), text))
 
     # Copy each cell into the L and SL names beside the R original

@@ -32,7 +32,7 @@ case $kind in
     fi
     models=build/checks/models/asap7_cells.v
     mkdir -p "$(dirname "$models")"
-    python3 tools/sim/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$models"
+    python3 tools/sim/cell_models.py --output-delay 0.01 "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$models"
     {
       echo tb/models/fakeram_256x128.sv
       echo "$models"
