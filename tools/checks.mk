@@ -13,13 +13,13 @@ SLVT_DESIGNS ?= $(SLICE_NETLIST) $(TOP_NETLIST)
 .PHONY: eqcheck-slice eqcheck-top reset-check-rtl reset-check-netlist scan-check-slice scan-check-top slvt-check
 
 # Prove each level's netlist equal to its RTL
-eqcheck-slice: $(SLICE_FILES)
+eqcheck-slice: $(BUILD)/wse_slice/files.f
 	SYNTH_FILES=$(SLICE_LIST) SYNTH_SDC=$(SLICE_SDC) SYNTH_PARAMS="LANES=$(SLICE_LANES)" \
 	SYNTH_BLACKBOXES="" SYNTH_MACRO_LIBS="" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
 	tools/eqcheck/equivalence.sh wse_slice $(SLICE_NETLIST)
 
-eqcheck-top: $(TOP_FILES)
+eqcheck-top: $(BUILD)/wse/files.f
 	SYNTH_FILES=$(TOP_LIST) SYNTH_SDC=$(TOP_SDC) SYNTH_PARAMS="" \
 	SYNTH_BLACKBOXES="wse_slice" SYNTH_MACRO_LIBS="$(SLICE_SLOW_LIB)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \

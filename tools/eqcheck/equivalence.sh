@@ -1,12 +1,7 @@
 #!/bin/bash
-# Equivalence of a netlist to the RTL with eqcheck
-#
-# equivalence.sh LEVEL NETLIST
-#
-# Reads from the environment: PROJECT_DIR, FLOW_HOME, GATESYN, EQCHECK,
-# EQCHECK_THREADS, EQCHECK_BUDGET and the synthesis settings of the level
-# (SYNTH_FILES, SYNTH_SDC, SYNTH_PARAMS, SYNTH_BLACKBOXES, SYNTH_MACRO_LIBS,
-# SYNTH_EFFORT).
+# Equivalence of a netlist to the RTL
+# usage: equivalence.sh LEVEL NETLIST, with the level's synthesis settings
+# in the environment as tools/checks.mk sets them
 set -euo pipefail
 
 level=$1

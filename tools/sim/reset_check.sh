@@ -1,11 +1,6 @@
 #!/bin/bash
-# Four-state reset check in poppy
-#
-# reset_check.sh LEVEL rtl
-# reset_check.sh LEVEL netlist NETLIST [NETLIST...]
-#
-# RESET_CHECK_DIR names the output folder, RESET_RTL_ROOT a copy of the
-# RTL folder to run in place of rtl/.
+# Four-state reset check
+# usage: reset_check.sh LEVEL rtl, or reset_check.sh LEVEL netlist NETLIST...
 set -euo pipefail
 
 level=$1
@@ -23,6 +18,7 @@ options=()
 # List the sources
 case $kind in
   rtl)
+    # RESET_RTL_ROOT runs a copy of the RTL folder, such as one with a fault
     sed "s|^rtl/|${RESET_RTL_ROOT:-rtl}/|" "tests/reset/$level.f" > "$out/files.f"
     ;;
   netlist)

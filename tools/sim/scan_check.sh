@@ -1,11 +1,6 @@
 #!/bin/bash
-# Scan shift check of a stitched netlist in poppy
-#
-# scan_check.sh LEVEL NETLIST [NETLIST...]
-#
-# The first netlist is the level's own; at the top the slice's stitched
-# netlist follows. SCAN_CHECK_DIR names the output folder, SCAN_REPORT and
-# SLICE_SCAN_REPORT the stitching reports.
+# Scan shift check
+# usage: scan_check.sh LEVEL NETLIST..., the level's own netlist first
 set -euo pipefail
 
 level=$1
