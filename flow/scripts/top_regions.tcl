@@ -28,10 +28,20 @@ proc make_region {block name box patterns} {
   puts "top regions: $name holds $count cells"
 }
 
+# Put the switch and the credit manager at the foot of the band, above the
+# channel between slices 1 and 2
+lassign $::env(SWITCH_REGION) switch_width switch_height
+set middle [expr {round(($::env(SLICE_END_GAP) + 2 * $slice_pitch - $::env(SLICE_GAP) / 2.0) * $dbu)}]
+set switch_left [expr {$middle - round($switch_width / 2.0 * $dbu)}]
+set switch_right [expr {$middle + round($switch_width / 2.0 * $dbu)}]
+make_region $block switch [list $switch_left $band_bottom $switch_right \
+  [expr {$band_bottom + round($switch_height * $dbu)}]] [list "u_switch.*" "u_credit.*"]
+
 # Keep each stack's port and credit registers in the strip under its slice,
 # and its receive FIFO at the foot of the band above that slice, on the side
-# toward the switch. The placer keeps every other cell out of a region, so
-# the boxes are sized for their cells at about half density.
+# toward the switch but clear of its region. The placer keeps every other
+# cell out of a region, so the boxes are sized for their cells at about half
+# density.
 lassign $::env(RECEIVE_REGION) receive_width receive_height
 set receive_width [expr {round($receive_width * $dbu)}]
 set receive_top [expr {$band_bottom + round($receive_height * $dbu)}]
@@ -42,21 +52,15 @@ for {set stack 0} {$stack < 4} {incr stack} {
   make_region $block strip_$stack [list $left $core_ly $right $strip_top] \
     [list "${prefix}strip_*" "${prefix}u_strip_gate*" "${prefix}crd_*"]
   if {$stack < 2} {
-    set box [list [expr {$right - $receive_width}] $band_bottom $right $receive_top]
+    set box_right [expr {min($right, $switch_left)}]
+    set box [list [expr {$box_right - $receive_width}] $band_bottom $box_right $receive_top]
   } else {
-    set box [list $left $band_bottom [expr {$left + $receive_width}] $receive_top]
+    set box_left [expr {max($left, $switch_right)}]
+    set box [list $box_left $band_bottom [expr {$box_left + $receive_width}] $receive_top]
   }
   make_region $block receive_$stack $box \
     [list "${prefix}g_entry*" "${prefix}*select*" "${prefix}head_*" "${prefix}count*" "${prefix}*pointer*"]
 }
-
-# Put the switch and the credit manager at the foot of the band, above the
-# channel between slices 1 and 2
-lassign $::env(SWITCH_REGION) switch_width switch_height
-set middle [expr {round(($::env(SLICE_END_GAP) + 2 * $slice_pitch - $::env(SLICE_GAP) / 2.0) * $dbu)}]
-set half_width [expr {round($switch_width / 2.0 * $dbu)}]
-make_region $block switch [list [expr {$middle - $half_width}] $band_bottom [expr {$middle + $half_width}] \
-  [expr {$band_bottom + round($switch_height * $dbu)}]] [list "u_switch.*" "u_credit.*"]
 
 # Keep each activation SRAM's read register and its clock gate in the
 # channel on the SRAM's pin side, since the SRAM output goes straight into it
