@@ -191,7 +191,7 @@ inclusive, so other cells may use it too.
        registers
    * - ``receive_p``
      - 80 x 30 um at the foot of the band above slice p, on the side toward
-       the switch
+       the switch and clear of its region
      - stack p's receive FIFO, its read selects and head registers
    * - ``switch``
      - 100 x 35 um at the foot of the band, centred over the channel between
@@ -243,13 +243,13 @@ and two slice outputs on each side) and about 450 others.
      - 4,454
 
 By that count the crossing would need about 56% of its tracks. Global
-route of the placed top (run t05) shows more demand: about 2,700 guides on
-M4 and 1,700 on M6 cross each side of the switch in the band, against 1,879
+route of the placed top (run t08) shows more demand: about 2,150 guides on
+M4 and 1,240 on M6 cross each side of the switch in the band, against 1,879
 and about 1,180 tracks, while the free M6 tracks over the slices carry only
-about 750. The activation store's read and write data, which run from the
+about 400. The activation store's read and write data, which run from the
 streams and the AXI port at the centre to the SRAMs at both ends, add about
-1,300 wires to the plan's count. 10.6% of the die is over its routing
-capacity, half of the overflow horizontal in the band's centre. The crossing
+1,300 wires to the plan's count. 8.4% of the die is over its routing
+capacity, most of the overflow horizontal in the band's centre. The crossing
 is not yet routable, and `Open items`_ lists what is left to try.
 
 Power grid
@@ -358,19 +358,19 @@ clock tree.
      - 41,508 (with 4 slices and 8 SRAMs)
    * - placed standard cells
      - 82,498
-     - 70,044
+     - 72,132
    * - worst setup slack
      - +26.3 ps
-     - -12.8 ps
+     - -36.4 ps
    * - total negative slack
      - 0 ps
-     - -111.5 ps
+     - -446.0 ps
    * - SLVT share of the cells
      - 9.5%
-     - 18.1%
+     - 15.9%
    * - global route overflow
      - not run
-     - 259,427 (10.6% of the die over capacity)
+     - 122,858 (8.4% of the die over capacity)
 
 .. image:: images/wse_slice_placed.png
    :width: 40%
@@ -393,7 +393,7 @@ apart so that fewer of their words cross the switch.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times
-and which no repair should chase (-735.9 ps at the top).
+and which no repair should chase (-695.1 ps at the top).
 
 Building the layout
 -------------------

@@ -8,3 +8,5 @@ t03,wse,placement,scan_en free,-3063.0,-6425059.6,1.0,,,,,t02_top_placement_regi
 t04,wse,placement,functional,-61.2,-719.4,-11.1,,,,,t02_top_placement_regions.rst
 t05,wse,global route,functional,-12.8,-111.5,-10.7,259427,,,70044,t05_top_crossing.rst
 t06,wse,global route,functional,-143.3,-22781.6,-11.4,575764,,,,t05_top_crossing.rst
+t07,wse,global route,functional,-96.2,-5258.7,-4.1,247044,,,,t05_top_crossing.rst
+t08,wse,global route,functional,-36.4,-446.0,-7.7,122858,,,72132,t05_top_crossing.rst

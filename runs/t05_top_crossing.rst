@@ -1,5 +1,5 @@
-t05, t06: the top's switch crossing at global route
-===================================================
+t05 to t08: the top's switch crossing at global route
+=====================================================
 
 For t05 the top kept the regions of t04 and added three things. Each stack's
 beats from the strip registers to the FIFO (4,096 nets) are held to M7, so
@@ -37,6 +37,18 @@ die is timed at 740 ps, which no mode asks for (shift runs at 5 ns).
      - -755.7 ps
      - 575,764
      - 14.9%
+   * - t07
+     - -96.2 ps
+     - -5,258.7 ps
+     - -527.3 ps
+     - 247,044
+     - 12.5%
+   * - t08
+     - -36.4 ps
+     - -446.0 ps
+     - -695.1 ps
+     - 122,858
+     - 8.4%
 
 t05's functional misses are 17 bits of the result assembly's lane data and
 three SRAM write enables, all under 13 ps. Its SLVT share is 18.1% of 70,044
@@ -97,10 +109,55 @@ used, because the router reaches them only by leaving the band.
 
 t06 stretched the switch's region over the band's whole height to widen the
 crossing. The other units were pushed out of the centre, the overflow more
-than doubled and timing got worse, so t05's regions stand.
+than doubled and timing got worse.
 
-The crossing is over capacity at global route, which is the risk DR-11
-named. Not tried yet: a higher band, signal routing on M8 in the band, the
+In t05 the overflow sat in the lowest 40 um of the band, where the switch's
+region (35 um high) and the FIFO regions beside it took every wire, and the
+upper band was nearly free. t07 made those regions taller (switch 100 x 60
+um, FIFOs 60 x 50 um) and kept the FIFO regions clear of the switch's. The
+overflow moved to the top of the band, where the activation store and the
+result assembly were pushed, and the die over capacity grew to 12.5%.
+
+t08 went back to t05's sizes (switch 100 x 35 um, FIFOs 80 x 30 um) but kept
+the FIFO regions clear of the switch's; in t05 those of stacks 1 and 2
+overlapped it by 44 um. That halved the overflow and met the placed goal:
+
+.. code-block:: text
+
+   Total   14979647   6116990   40.84%   24 / 36 / 122858
+   Tightest area (352.3, 272.5) (354.5, 274.7) um: 448% of what detailed
+   routing can fill; 8.4% of the die is above 100%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides across a side of the switch
+     - t05 west
+     - t05 east
+     - t08 west
+     - t08 east
+   * - M4, band (1,879 tracks)
+     - 2,666
+     - 2,703
+     - 2,176
+     - 2,103
+   * - M6, band (about 1,180 tracks)
+     - 1,616
+     - 1,733
+     - 1,210
+     - 1,270
+   * - M6 over the slices (1,395 free tracks)
+     - 770
+     - 726
+     - 425
+     - 358
+
+t08's regions stand. Its functional misses are 16 bits of the result
+assembly's lane data, two arbiter requests, two credit slots and two SRAM
+write enables, the worst -36.4 ps. Its SLVT share is 15.9% of 72,132 cells.
+
+Even in t08 the crossing is over capacity at global route on M4 (2,176
+guides for 1,879 tracks), which is the risk DR-11 named. Not tried yet: a higher band, signal routing on M8 in the band, the
 activation streams and their SRAMs split by side, and a routability-driven
 density for the band's centre. Not checked: detailed routing, hold, clock
 tree, the fast corner.
