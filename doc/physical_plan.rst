@@ -297,6 +297,14 @@ ports at the north edge. SDFH has only an inverted output, so every flop in a
 chain inverts the shifted data. No chain ends on a synchronizer's first
 stage, since those stay plain flops.
 
+Every chain ends on a flop that its domain's synchronous reset clears, so
+that ``scan_out`` is known after reset. The stitching finds these flops by
+holding the reset pipeline at its value in reset and taking every flop whose
+D input is then constant (278 in the slice). The flop of the chain nearest
+the chain's end moves to the end, and a chain whose strip holds none takes
+the nearest one from another chain. ``SCAN_RESETS`` names each domain's reset
+port and its asserted level (``clk:rst_n:0`` in the slice).
+
 .. list-table::
    :header-rows: 1
 

@@ -94,6 +94,87 @@ proc connect_scan_output {block port net} {
   }
 }
 
+# Find the flops that a domain's reset clears. Walk from the reset port
+# through buffers, inverters and flop D pins to find the reset pipeline, hold
+# each pipeline flop at its value in reset, and take every other scan flop
+# whose D input is then constant.
+proc reset_cleared_flops {block port_name asserted} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 14 "no reset port $port_name"
+  }
+  set queue [list [list [$bterm getNet] $asserted]]
+  set pipeline [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net value
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output $candidate
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [list [$output getNet] $value]
+      } elseif {[regexp {^INV} $master]} {
+        lappend queue [list [$output getNet] [expr {!$value}]]
+      } elseif {[regexp {^(SDFH|DFFHQN)} $master] && [[$iterm getMTerm] getName] eq "D" \
+                  && ![dict exists $pipeline $inst]} {
+        dict set pipeline $inst [expr {!$value}]
+        lappend queue [list [$output getNet] [expr {!$value}]]
+      }
+    }
+  }
+
+  set held {}
+  dict for {inst value} $pipeline {
+    set pin [get_pins "[$inst getName]/QN"]
+    set_case_analysis $value $pin
+    lappend held $pin
+  }
+  set cleared [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $pipeline $inst]} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [get_pins "[$inst getName]/D"]] ne "X"} {
+      dict set cleared $inst 1
+    }
+  }
+  foreach pin $held {
+    unset_case_analysis $pin
+  }
+  puts "scan stitch: reset $port_name runs through [dict size $pipeline] pipeline flops and clears [dict size $cleared] scan flops"
+  return $cleared
+}
+
+proc flop_distance {flop other} {
+  return [expr {abs([lindex $flop 1] - [lindex $other 1]) + abs([lindex $flop 2] - [lindex $other 2])}]
+}
+
+# Pick the flop of a list that the reset clears nearest to a place
+proc nearest_cleared {flops cleared place} {
+  set best ""
+  foreach flop $flops {
+    if {![dict exists $cleared [lindex $flop 0]]} {
+      continue
+    }
+    if {$best eq "" || [flop_distance $flop $place] < [flop_distance $best $place]} {
+      set best $flop
+    }
+  }
+  return $best
+}
+
 # Collect the scan flops of each clock domain with their places
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -120,6 +201,7 @@ foreach domain $::env(SCAN_DOMAINS) {
   }
   set flops [lsort -real -index 1 [dict get $domains $port]]
   set total [llength $flops]
+  set orders {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
     set half [expr {[llength $strip] / 2}]
@@ -143,8 +225,66 @@ foreach domain $::env(SCAN_DOMAINS) {
         set ascending [expr {!$ascending}]
       }
     }
+    lappend orders $order
+  }
 
-    # Wire scan_in through every flop's SI to scan_out
+  # End every chain on a flop that the domain's reset clears, so that
+  # scan_out is known after reset. A chain whose strip holds none takes the
+  # nearest one from a chain that holds two or more.
+  set reset ""
+  foreach entry [lindex [array get ::env SCAN_RESETS] 1] {
+    if {[lindex [split $entry :] 0] eq $port} {
+      set reset $entry
+    }
+  }
+  if {$reset ne ""} {
+    lassign [split $reset :] reset_clock reset_port asserted
+    set cleared [reset_cleared_flops $block $reset_port $asserted]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set order [lindex $orders $chain]
+      set end [lindex $order end]
+      if {[nearest_cleared $order $cleared $end] ne ""} {
+        continue
+      }
+      set best ""
+      set donor ""
+      for {set other 0} {$other < $chain_count} {incr other} {
+        set other_order [lindex $orders $other]
+        set count 0
+        foreach flop $other_order {
+          if {[dict exists $cleared [lindex $flop 0]]} {
+            incr count
+          }
+        }
+        if {$count < 2} {
+          continue
+        }
+        set candidate [nearest_cleared $other_order $cleared $end]
+        if {$best eq "" || [flop_distance $candidate $end] < [flop_distance $best $end]} {
+          set best $candidate
+          set donor $other
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 15 "no flop that $reset_port clears is left for chain [expr {$first_chain + $chain}]"
+      }
+      set donor_order [lindex $orders $donor]
+      lset orders $donor [lreplace $donor_order [lsearch -exact $donor_order $best] [lsearch -exact $donor_order $best]]
+      lset orders $chain [linsert $order end $best]
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set order [lindex $orders $chain]
+      set last [nearest_cleared $order $cleared [lindex $order end]]
+      set index [lsearch -exact $order $last]
+      lset orders $chain [linsert [lreplace $order $index $index] end $last]
+      puts [format "scan stitch: chain %d ends on %s, %.1f um from the strip's end" [expr {$first_chain + $chain}] \
+        [[lindex $last 0] getName] [flop_distance $last [lindex $order end]]]
+    }
+  }
+
+  # Wire scan_in through every flop's SI to scan_out
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
     set number [expr {$first_chain + $chain}]
     set scan_in [$block findBTerm "scan_in\[$number\]"]
     set scan_out [$block findBTerm "scan_out\[$number\]"]

@@ -21,7 +21,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR
 include $(FLOW_DIR)/wse_slice/outline.mk
 export DIE_AREA := 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA := 0.540 0.540 $(shell echo "$(SLICE_WIDTH) - 0.540" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.540" | bc)
-export MAKE_TRACKS = $(FLOW_DIR)/scripts/slice_tracks.tcl
+# The platform sets its own track script after this file is read, so only
+# an override keeps every third M6 track free
+override export MAKE_TRACKS = $(FLOW_DIR)/scripts/slice_tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -41,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_DOMAINS = clk:0:8
 export SCAN_EXCLUDE = *_sync.stage1*
+export SCAN_RESETS = clk:rst_n:0
 
 # Placement
 export PLACE_DENSITY = 0.62
