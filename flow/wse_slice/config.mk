@@ -53,3 +53,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# Build the tree from SLVT buffers with a bounded skew and a sink slew well
+# inside sign-off's 60 ps at the typical corner.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -max_sink_slew 60 -no_inverters
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_repair.tcl
+export SLICE_TIMING_SDC = $(SLICE_SDC)
+export SLICE_CLOCK_PORT = clk
+
+# Clock each SRAM 40 ps ahead of its input flops at the fast corner, which
+# covers its 50 ps hold there
+export SLICE_SRAM_CLOCK_PIN = clk
+export SLICE_SRAM_CLOCK_LEAD = 40
+export SLICE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SLICE_SRAM_CLOCK_REACH = 30
+export SLICE_SRAM_CLOCK_FEED = 10
+export SLICE_SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
+

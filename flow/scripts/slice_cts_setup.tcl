@@ -1,0 +1,23 @@
+# Slice clock tree setup
+
+# Estimate clock wires as M5, where the trunks run, in place of the
+# platform's single figure (51 ohm/um against 19 on M5)
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock before the tree is built. The tree
+# builder would put them on a macro tree of their own, clocked well ahead of
+# the registers; slice_cts_repair.tcl hangs each one on the register tree.
+set block [ord::get_db_block]
+set detached 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm $::env(SLICE_SRAM_CLOCK_PIN)]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  $clock_pin disconnect
+  incr detached
+}
+puts "slice clock tree: $detached SRAM clock pins taken off the tree"
