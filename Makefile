@@ -88,7 +88,7 @@ FINAL_STAGE ?= 3_place
 final-%:
 	mkdir -p $(BUILD)/$*/final
 	DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(FINAL_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/final/$*.def \
-	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
+	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
 	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*_synth.v
 	grep "def:" $(BUILD)/$*/final/def.log
 
@@ -158,3 +158,11 @@ picture-%:
 	  timeout 900 $(OPENROAD_GUI) -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/pictures/picture.log 2>&1
 	grep "picture:" $(BUILD)/$*/pictures/picture.log
 	magick $(BUILD)/$*/pictures/$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH)x -colors 64 $(BUILD)/$*/pictures/$(PICTURE_STAGE)_small.png
+
+# Checks, models, bench and continuous integration
+include tools/checks.mk
+include flow/checks/checks.mk
+include tb/bench.mk
+include model/murphi/model.mk
+-include flow/wse_slice/backend.mk
+include ci.mk

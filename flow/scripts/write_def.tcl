@@ -18,3 +18,9 @@ if {[info exists ::env(DEF_WITHOUT_SUPPLY)]} {
 }
 write_def $::env(DEF_OUTPUT)
 puts "def: wrote $::env(DEF_OUTPUT)"
+
+# Write the layout's netlist for the equivalence and scan checks
+if {[info exists ::env(NETLIST_OUTPUT)]} {
+  write_verilog $::env(NETLIST_OUTPUT)
+  puts "def: wrote $::env(NETLIST_OUTPUT)"
+}

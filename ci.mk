@@ -1,0 +1,61 @@
+# Continuous integration and full sign-off
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff model-install
+
+# Run every landing's checks, stopping at the first failure
+ci:
+	@echo "ci: function checks of both levels"
+	$(MAKE) --no-print-directory ci-function
+	@echo "ci: layout of both levels at full size, as far as the flow goes"
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: constraints and taps on each placed level"
+	$(MAKE) --no-print-directory ci-early
+	@echo "ci: floorplan and scan targets on each placed level"
+	$(MAKE) --no-print-directory ci-floorplan
+	@echo "ci: equivalence of the last netlists with the RTL"
+	$(MAKE) --no-print-directory ci-equivalence
+	@echo "ci: all checks passed"
+
+# Check lock, design files, bench and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/wse.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse
+	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design --out $(CI_OUT)/wse_slice
+
+# Build both levels through placement
+ci-flow:
+	$(MAKE) --no-print-directory synth-slice
+	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory abstract-slice
+	$(MAKE) --no-print-directory final-wse_slice
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory final-wse
+
+# Hold each placed level's constraints to the limits
+ci-early:
+	$(SIGNOFF) run signoff/wse_slice.toml --early $(BUILD)/wse_slice/final/wse_slice.def --out $(CI_OUT)/wse_slice.early
+	$(SIGNOFF) run signoff/wse.toml --early $(BUILD)/wse/final/wse.def --out $(CI_OUT)/wse.early
+
+ci-floorplan: floorplan-check-slice floorplan-check-top
+
+# Prove the netlists of the last stage that the flow reached
+ci-equivalence:
+	$(MAKE) --no-print-directory eqcheck-slice SLICE_NETLIST=$(BUILD)/wse_slice/final/wse_slice.v
+	$(MAKE) --no-print-directory eqcheck-top TOP_NETLIST=$(BUILD)/wse/final/wse.v
+
+# Install the protocol checker for the models, which run outside CI
+model: model-install
+
+model-install:
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+# Rebuild every level and run the sign-off command and the own checks
+signoff:
+	$(MAKE) --no-print-directory flow
+	$(SIGNOFF) run signoff/wse_slice.toml
+	$(SIGNOFF) run signoff/wse.toml
+	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top
+	$(MAKE) --no-print-directory checks
