@@ -17,7 +17,18 @@ read_db $results/$stage.odb
 set ::wse_undriven_ports 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time a stage with a clock tree on its propagated clock, and a routed stage
+# on extracted wires
+set stage_number [string index $stage 0]
+if {$stage_number >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage_number >= 5} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name wse_slice_$corner $results/wse_slice_$corner.lib
 puts "slice abstract: wrote wse_slice_$corner.lib"
@@ -30,14 +41,14 @@ if {$corner ne "slow"} {
 set lef_file $results/wse_slice.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
-# Close M5 but for the strip of pins at the north edge, and obstruct M6 on
-# each of the slice's own tracks only, so that every third track stays free
-# for the top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+
+# Find the M6 supply tracks, which are pins
 set supply_tracks {}
 foreach name {VDD VSS} {
   foreach bpin [[$block findBTerm $name] getBPins] {
@@ -46,20 +57,87 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# Collect the slice's own M6 metal by track: wires and the M6 ends of vias.
+# Before routing, every track of the slice's own is taken as used.
+set used [dict create]
+set stray 0
+if {$stage_number >= 5} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $m6} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m6} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set track [expr {round((($y1 + $y2) / 2.0 / $dbu - 0.016) / 0.064)}]
+        if {$track % 3 == 2 || $y2 - $y1 > 32} {
+          incr stray
+        }
+        dict lappend used $track [list $x1 $x2]
+      }
+    }
+  }
+} else {
+  for {set track 0} {0.016 + 0.064 * $track + 0.016 < $height} {incr track} {
+    if {$track % 3 != 2} {
+      dict set used $track [list [list 0 [$die xMax]]]
+    }
+  }
+}
+if {$stray > 0} {
+  utl::error FLW 40 "$stray M6 shapes of the slice lie on the top's free tracks or are wider than a track"
+}
+
+# Obstruct M6 only where the slice has metal, on its own tracks, joining
+# pieces less than a micron apart
 set strips {}
 set free 0
 for {set track 0} {0.016 + 0.064 * $track + 0.016 < $height} {incr track} {
   if {$track % 3 == 2} {
     incr free
-    continue
   }
-  if {$track in $supply_tracks} {
+  if {$track in $supply_tracks || ![dict exists $used $track]} {
     continue
   }
   set center [expr {0.016 + 0.064 * $track}]
-  lappend strips [format "      RECT 0.000 %.3f %.3f %.3f ;" [expr {$center - 0.016}] $width [expr {$center + 0.016}]]
+  set pieces [lsort -integer -index 0 [dict get $used $track]]
+  lassign [lindex $pieces 0] start end
+  foreach piece [lrange $pieces 1 end] {
+    lassign $piece x1 x2
+    if {$x1 > $end + $dbu} {
+      lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$start / double($dbu)}] \
+        [expr {$center - 0.016}] [expr {$end / double($dbu)}] [expr {$center + 0.016}]]
+      set start $x1
+    }
+    set end [expr {max($end, $x2)}]
+  }
+  lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$start / double($dbu)}] \
+    [expr {$center - 0.016}] [expr {$end / double($dbu)}] [expr {$center + 0.016}]]
 }
 
+# Close M5 but for the strip of pins at the north edge, and replace the M6
+# obstruction
 set source [open $lef_file r]
 set lines [split [read $source] "\n"]
 close $source
@@ -85,4 +163,4 @@ foreach line $lines {
 set sink [open $lef_file w]
 puts $sink [join $output "\n"]
 close $sink
-puts "slice abstract: wse_slice.lef leaves $free M6 tracks free"
+puts "slice abstract: wse_slice.lef leaves $free M6 tracks free and obstructs M6 in [llength $strips] pieces"

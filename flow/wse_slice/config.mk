@@ -73,3 +73,9 @@ export SLICE_SRAM_CLOCK_REACH = 30
 export SLICE_SRAM_CLOCK_FEED = 10
 export SLICE_SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 
+# Global route
+# Keep the router to the tracks that the floorplan made, so that every third
+# M6 track stays free for the top.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_report.tcl
