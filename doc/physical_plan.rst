@@ -110,7 +110,9 @@ The slice routes on M2 to M6 (clocks from M4). M6 runs east to west at a
 0.192 um, starting at 0.016 and 0.080 um. The track at 0.144 + 0.192 k is
 never made, so 1,395 of the 4,185 M6 tracks over a slice stay free for the
 top. The abstract obstructs M1 to M5 over the whole slice (but the 0.3 um
-strip of pins at the north edge), and M6 only on the slice's own tracks.
+strip of pins at the north edge). On M6 it obstructs only the slice's own
+tracks: all of them when it is written from the placement, and only the
+pieces that hold metal when it is written from the routed slice.
 
 Supply
 ~~~~~~
@@ -243,14 +245,15 @@ and two slice outputs on each side) and about 450 others.
      - 4,454
 
 By that count the crossing would need about 56% of its tracks. Global
-route of the placed top (run t08) shows more demand: about 2,150 guides on
-M4 and 1,240 on M6 cross each side of the switch in the band, against 1,879
-and about 1,180 tracks, while the free M6 tracks over the slices carry only
-about 400. The activation store's read and write data, which run from the
-streams and the AXI port at the centre to the SRAMs at both ends, add about
-1,300 wires to the plan's count. 8.4% of the die is over its routing
-capacity, most of the overflow horizontal in the band's centre. The crossing
-is not yet routable, and `Open items`_ lists what is left to try.
+route of the placed top (runs t08 and t10) shows more demand: about 2,150
+guides on M4 and 1,240 on M6 cross each side of the switch in the band,
+against 1,879 and about 1,180 tracks, while the free M6 tracks over the
+slices carry only about 400. The activation store's read and write data,
+which run from the streams and the AXI port at the centre to the SRAMs at
+both ends, add about 1,300 wires to the plan's count. 8.4% of the die is
+over its routing capacity, most of the overflow horizontal in the band's
+centre. The crossing is not yet routable, and `Open items`_ lists what is
+left to try.
 
 Power grid
 ----------
@@ -347,9 +350,8 @@ Placed results
 --------------
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) on estimated wires with
-ideal clocks, against the placed goal of -37 ps at 740 ps. At the top it is
-given in the functional mode, with ``scan_en`` held low as sign-off holds
-it. Both levels end placement with a setup repair that leaves hold to the
+ideal clocks, against the placed goal of -37 ps at 740 ps, in the
+functional mode with ``scan_en`` held low as sign-off holds it. Both levels end placement with a setup repair that leaves hold to the
 clock tree.
 
 .. list-table::
@@ -364,21 +366,29 @@ clock tree.
    * - synthesized cells
      - 78,452
      - 41,508 (with 4 slices and 8 SRAMs)
+   * - run
+     - s05
+     - t10
    * - placed standard cells
-     - 82,498
-     - 72,132
+     - 82,696
+     - 68,838
    * - worst setup slack
-     - +26.3 ps
-     - -36.4 ps
+     - +16.1 ps
+     - -100.0 ps
    * - total negative slack
      - 0 ps
-     - -446.0 ps
+     - -1,386.6 ps
    * - SLVT share of the cells
-     - 9.5%
-     - 15.9%
+     - 7.9%
+     - 15.8%
    * - global route overflow
      - not run
-     - 122,858 (8.4% of the die over capacity)
+     - 129,380 (8.4% of the die over capacity)
+
+The top's worst paths start at the slices' outputs, whose timing view gives
+a second clock arc of up to about 300 ps for each registered output, though
+the slice meets each of them with about 100 ps to spare. On the views of an
+earlier slice placement the top reached -36.4 ps (run t08).
 
 .. image:: images/wse_slice_placed.png
    :width: 40%
@@ -399,9 +409,16 @@ try is a higher band (each 10 um adds about 360 tracks), signal routing on
 M8 over the band, and keeping each side's activation SRAMs and streams
 apart so that fewer of their words cross the switch.
 
+The slice's timing view has two clock arcs for each registered output, the
+slower up to about 300 ps at small loads, though the slice's own timing of
+those pins shows about 170 ps. Until that is explained the top times its
+paths from the slices against the slower arc, and they miss by up to
+100 ps.
+
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times
-and which no repair should chase (-695.1 ps at the top).
+and which no repair should chase (-434.3 ps at the slice and -695.1 ps at
+the top).
 
 Building the layout
 -------------------

@@ -10,3 +10,7 @@ t05,wse,global route,functional,-12.8,-111.5,-10.7,259427,,,70044,t05_top_crossi
 t06,wse,global route,functional,-143.3,-22781.6,-11.4,575764,,,,t05_top_crossing.rst
 t07,wse,global route,functional,-96.2,-5258.7,-4.1,247044,,,,t05_top_crossing.rst
 t08,wse,global route,functional,-36.4,-446.0,-7.7,122858,,,72132,t05_top_crossing.rst
+s04,wse_slice,placement,functional,24.0,0.0,-6.7,,,25822,82515,s02_slice_first_placement.rst
+s05,wse_slice,placement,functional,16.1,0.0,,,,25822,82696,s02_slice_first_placement.rst
+t09,wse,global route,functional,-129.9,-2613.2,-9.7,117925,,,70299,t05_top_crossing.rst
+t10,wse,global route,functional,-100.0,-1386.6,,129380,,204783,68838,t05_top_crossing.rst

@@ -1,5 +1,5 @@
-s02, s03: first placements of the slice
-=======================================
+s02 to s05: first placements of the slice
+=========================================
 
 The slice was placed in its new outline with timing-driven, routability-driven
 global placement at a target density of 0.62, the stock repair of slews and
@@ -49,8 +49,22 @@ buffers than it added.
      - 0
      - 9.5% of 82,498 cells
 
-The path from the block exponents to the window shift still has the least
-margin of the accumulator's paths and is the one to watch after the clock
-tree. The hold misses are at the SRAM inputs, which the early SRAM clock of
-the clock plan is meant to cover. Not checked: routing, clock tree, the fast
-corner's setup, and equivalence after the rebuilt cones.
+For s04 the setup repair holds ``scan_en`` low, as sign-off's functional
+mode does, because with it free the repair also chased the scan enable's
+tree to every flop at 740 ps, which no mode times (shift runs at 5 ns). In
+the functional reading s04 ends at +24.0 ps with no failing endpoint, and
+8.5% of its 82,515 cells are SLVT. With ``scan_en`` free the same placement
+reads -434.3 ps, all of it on the scan enable's tree.
+
+The detailed placement stage names no barred cells, so the repair of s03
+and s04 had used 24,571 of the platform's small cells and hold buffers,
+among them the hold buffer that drove ``res_valid``. s05 bars them in the
+repair too. It ends at +16.1 ps with no failing endpoint, and 7.9% of its
+82,696 cells are SLVT.
+
+The block reductions' partial sums and the accumulator's row sum now have
+the least margin (16 to 24 ps), and the block exponents' way to the window shift
+is the one to watch after the clock tree. The hold misses are at the SRAM
+inputs, which the early SRAM clock of the clock plan is meant to cover. Not
+checked: routing, clock tree, the fast corner's setup, and equivalence after
+the rebuilt cones.

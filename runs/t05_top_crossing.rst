@@ -1,4 +1,4 @@
-t05 to t08: the top's switch crossing at global route
+t05 to t10: the top's switch crossing at global route
 =====================================================
 
 For t05 the top kept the regions of t04 and added three things. Each stack's
@@ -155,6 +155,27 @@ overlapped it by 44 um. That halved the overflow and met the placed goal:
 t08's regions stand. Its functional misses are 16 bits of the result
 assembly's lane data, two arbiter requests, two credit slots and two SRAM
 write enables, the worst -36.4 ps. Its SLVT share is 15.9% of 72,132 cells.
+
+t09 and t10 repeat t08 on the slice views of s04 and s05. Their overflow
+is about the same (117,925 and 129,380, 8.0% and 8.4% of the die), but
+their worst paths now start at the slices' outputs:
+
+.. code-block:: text
+
+   Startpoint: u_slice0 (rising edge-triggered flip-flop clocked by clk)
+   ...  310.7  310.7 v u_slice0/res_valid (wse_slice)
+   ...
+   Endpoint: u_result.line_full[1]$_DFFE_PP_
+                            -100.0   slack (VIOLATED)
+
+In s04 a hold buffer drove ``res_valid``, which gave 341 ps of clock to
+output in t09. In s05 that buffer is gone and the slice itself meets the
+pin with 100 ps to spare at its 4 fF load, but its timing view still has a
+second clock arc for each of its 120 registered outputs, 257 to 289 ps at
+small loads, and the top times against the slower one. Which path inside the
+slice that arc stands for is not yet known. t10 is the placement of the
+present scripts: -100.0 ps and -1,386.6 ps in the functional mode, 15.8%
+SLVT of 68,838 cells.
 
 Even in t08 the crossing is over capacity at global route on M4 (2,176
 guides for 1,879 tracks), which is the risk DR-11 named. Not tried yet: a higher band, signal routing on M8 in the band, the
