@@ -166,7 +166,3 @@ include tb/bench.mk
 include model/murphi/model.mk
 -include flow/wse_slice/backend.mk
 include ci.mk
-
-# Back-end stages and the checks of every landing, kept in their own files
--include flow/wse_slice/backend.mk
--include ci.mk
