@@ -4,9 +4,9 @@ Tarim-WSE physical plan
 Tarim-WSE is built in ASAP7 as two levels. The slice ``wse_slice`` is
 hardened once and placed four times in the top ``wse``, which holds the
 receive paths, the switch, the credit manager, the activation store, the
-result assembly and the register port. This document gives the floorplan,
-power grid, scan chains and clock plan as they are built, and derives the
-main sizes. You build each step with the targets in `Building the layout`_.
+result assembly and the register port. The floorplan, power grid, scan
+chains and clock plan below are those that the scripts build, and you run
+each step with the targets in `Building the layout`_.
 
 Slice
 -----
@@ -178,8 +178,7 @@ the east end in R0, pins facing west. Each SRAM has a 10 um channel on its
 pin side for its input and read registers. An SRAM is 84 um high, which sets
 the band at about 90 um. No SRAM stands on the crossing at the switch.
 
-Placement regions keep the units where the data flow wants them. Each is
-inclusive, so other cells may use it too.
+Placement regions keep the units where the data flow wants them.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +202,8 @@ inclusive, so other cells may use it too.
      - the 10 um channel on SRAM k's pin side
      - SRAM k's read register and its clock gate
 
-The placer keeps other cells out of a region, so each box is sized for its
-cells at about half density. A region over the whole band pushed the
+The regions are declared inclusive, but the placer keeps other cells out of
+them, so each box is sized for its cells at about half density. A region over the whole band pushed the
 activation store into the channels (run t03).
 
 Each stack's beats run from the strip registers to the receive FIFO over
@@ -446,7 +445,8 @@ Building the layout
      - worst paths, threshold voltage shares and the global-route crossing
        count of a saved stage (``REPORT_STAGE``, default ``3_place``)
    * - ``make picture-LEVEL``
-     - a picture of a saved stage
+     - a picture of a saved stage, drawn from DEF and reduced with
+       ImageMagick's ``magick`` (Debian package ``imagemagick``)
 
 Each stage is saved in ``build/LEVEL/results/``, and a new netlist or
 constraint file starts the level over. The tools that run each step are
