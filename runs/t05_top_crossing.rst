@@ -173,7 +173,9 @@ output in t09. In s05 that buffer is gone and the slice itself meets the
 pin with 100 ps to spare at its 4 fF load, but its timing view still has a
 second clock arc for each of its 120 registered outputs, 257 to 289 ps at
 small loads, and the top times against the slower one. Which path inside the
-slice that arc stands for is not yet known. t10 is the placement of the
+slice that arc stands for is not yet known: a view written in a session of
+its own from a later placement of the slice has the two arcs within 4 ps of
+each other (129 and 133 ps for ``res_valid`` at the smallest load). t10 is the placement of the
 present scripts: -100.0 ps and -1,386.6 ps in the functional mode, 15.8%
 SLVT of 68,838 cells.
 
