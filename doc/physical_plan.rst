@@ -403,11 +403,11 @@ these results rest on estimated wires, ideal clocks, the SRAMs' typical-only
 view derated by 10%, and, at the top, a slice view written from its
 placement. Each is an estimate until the routed views replace it.
 
-At the top, the switch crossing overflows at global route. About 3,450
+At the top, the switch crossing overflows at global route. About 3,350
 guides on M4 and M6 cross each side of the switch in the band, against
-about 3,060 tracks. Each 10 um of band adds about 364 tracks (208 on M4 and
-156 on M6), so bringing the crossing to 85% of its tracks needs about
-1,000 more, a band of about 118 um. The other ways left are fewer wires
+about 3,060 tracks. Each 10 um of band adds about 340 tracks (208 on M4 and
+about 130 on M6 beside its straps), so bringing the crossing to 85% of its
+tracks needs about 900 more, a band of about 117 um. The other ways left are fewer wires
 across the switch (the activation store's read and write data, about 700 a
 side, follow from where its SRAMs, streams and AXI port stand) and signal
 routing above M7, which the top's limits do not allow today.
