@@ -4,6 +4,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD_GUI ?= openroad
 
+# Name the layout tool for the rest of the build
+LAYOUT_TOOL := $(LAYPNR)
+
 # Run the stock flow on the layout tool
 export OPENROAD_EXE := $(LAYPNR)
 export PNR_TOOL := laypnr
