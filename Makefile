@@ -88,7 +88,7 @@ FINAL_STAGE ?= 3_place
 final-%:
 	mkdir -p $(BUILD)/$*/final
 	DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(FINAL_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/final/$*.def \
-	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
+	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
 	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*_synth.v
 	grep "def:" $(BUILD)/$*/final/def.log
 
@@ -151,7 +151,7 @@ PICTURE_WIDTH ?= 1200
 picture-%:
 	mkdir -p $(BUILD)/$*/pictures
 	DEF_WITHOUT_SUPPLY=1 DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def \
-	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/pictures/def.log 2>&1
+	  $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/pictures/def.log 2>&1
 	rm -f $(BUILD)/$*/pictures/$(PICTURE_STAGE).png
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),0.1) \
 	  PICTURE_DEF=$(BUILD)/$*/pictures/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$*/pictures/$(PICTURE_STAGE).png \
