@@ -228,7 +228,17 @@ For the top, ``csr_ack`` was moved from the north edge to the south edge
    FAIL  pin sides              2144 stack pins under their slice on the south edge, 695 on the north edge, 1 astray such as csr_ack
    floorplan check wse: 10 passed, 1 failed
 
-Both runs ended with make's error and a non-zero exit. In the same way, a
+Both runs ended with make's error and a non-zero exit.
+
+The supply check was added later. With the slice's VDD joined to one cell
+alone in place of every cell (``( * VDD )`` cut to ``( _102501_ VDD )`` in a
+copy of the placed DEF), it failed:
+
+.. code-block:: text
+
+   FAIL  supply pins            89565 of 179132 supply pins off their supply net, such as PHY_EDGE_ROW_0_Left_4780/VDD
+   floorplan check wse_slice: 13 passed, 1 failed
+ In the same way, a
 VDD M6 wire of the slice moved onto a free track, a VIA67 cut at the top
 moved onto a slice's free track, an M6 blockage added to the slice LEF over a
 free track, a chain cut at one scan input, a missing DEF and a setting that

@@ -914,6 +914,25 @@ if {$level eq "slice"} {
   }
 }
 
+# Check that every supply pin of every cell and macro is on a supply net
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [[$inst getITerm $mterm] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+      lappend unconnected "[$inst getName]/[$mterm getName]"
+    }
+  }
+}
+report [expr {[llength $unconnected] == 0 && $supply_pins > 0}] "supply pins" \
+  [format "%d of %d supply pins off their supply net%s" [llength $unconnected] $supply_pins \
+  [expr {[llength $unconnected] > 0 ? ", such as [lindex $unconnected 0]" : ""}]]
+
 puts "floorplan check $design: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1
