@@ -8,8 +8,10 @@ placed DEF of one level with the ASAP7 technology and cell LEFs, the SRAM LEF
 and, at the top, the slice LEF. It prints one line per check with PASS or
 FAIL and the figure it measured, then a summary line, and it exits non-zero
 when a check fails or when an input is missing or can't be parsed. Placement
-legality, tap cells, DRC and the supply connections are checked by sign-off
-and are not repeated here.
+legality, tap cells and DRC are checked by sign-off and are not repeated
+here. The supply check only asks that every cell's and macro's supply pins
+are on a supply net at placement, so that CI sees an unconnected supply
+before the layout is routed.
 
 Running the check
 -----------------
