@@ -383,3 +383,36 @@ keep to one clock domain. Each slice has 8 chains, brought out at the top as
 chains 0 to 31, the top's core flops make chains 32 to 38 and the ``reg_clk``
 flops chain 39. ``scan_en`` is also the test enable of every clock gate. Scan
 ports stand in the RTL and chains are stitched after placement.
+
+Size
+----
+
+The first synthesis replaced the plan's estimates (runs s01 and t01 in
+``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized
+     - planned size from then on
+   * - ``wse_slice`` at ``LANES`` = 128
+     - 72,000 cells
+     - 78,452 cells
+     - 78,000 cells
+   * - ``wse`` (own logic)
+     - 28,000 cells
+     - 41,508 cells
+     - 42,000 cells
+   * - block
+     - 316,000 cells
+     - 355,316 cells
+     - 354,000 cells
+
+``LANES`` stays at 128, which is 9% over the slice's estimate. At 64 lanes
+the datapath alone drops from about 56,700 to 33,600 cells, so the slice
+would land near 55,000 cells, further from the estimate. The top's excess is
+flops: the four receive FIFOs hold 8,192 of them, and the only scan flop of
+the kit has an inverted output, so every register bit of the design costs
+an inverter besides its flop. Nothing was padded or cut to reach a figure.
