@@ -52,11 +52,12 @@ proc scan_input_net {port} {
   return $net
 }
 
-# Hang a scan output port on a net, behind any port buffer the flow added
+# Hang a scan output port on a net, behind any port buffer the flow added,
+# and take the port off the tie cell that held it low
 proc connect_scan_output {block port net} {
   set port_net [$port getNet]
   set target ""
-  while {1} {
+  while {$port_net ne "NULL"} {
     set driver ""
     foreach iterm [$port_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -73,25 +74,42 @@ proc connect_scan_output {block port net} {
       set port_net [$target getNet]
       continue
     }
-    if {[string match TIE* $master]} {
-      $driver disconnect
-      if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-      }
-      break
+    if {![string match TIE* $master]} {
+      utl::error FLW 11 "[$port getName] is driven by [$inst getName]"
     }
-    utl::error FLW 11 "[$port getName] is driven by [$inst getName]"
+    if {$target ne ""} {
+      $target disconnect
+    } else {
+      $port disconnect
+      $port connect [odb::dbNet_create $block "[string map {[ _ ] {}} [$port getName]]_port"]
+    }
+    if {[llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $port_net
+    }
+    break
   }
   if {$target ne ""} {
-    $target disconnect
     $target connect $net
-  } else {
-    set old_net [$port getNet]
-    $port connect $net
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    return
   }
+
+  # Drive the port through a buffer of its own beside it, because the
+  # chain's last flop also feeds logic
+  set buffer_cell BUFx2_ASAP7_75t_R
+  if {[info exists ::env(SCAN_OUTPUT_BUFFER)]} {
+    set buffer_cell $::env(SCAN_OUTPUT_BUFFER)
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Find the flops that a domain's reset clears. Walk from the reset port
