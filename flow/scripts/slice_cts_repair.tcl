@@ -96,7 +96,8 @@ proc report_sram_leads {srams clock_pin_name} {
 
 # Rank the inner nets of the tree that pass within reach of a place by the
 # early arrival at their pin nearest it, with the buffers' delay, against
-# the target
+# the target. A net within the feed reach is also tried through the feed
+# buffer, for its delay.
 proc rank_taps {candidates used x y target reach feed_reach} {
   set ranked {}
   foreach net $candidates {
@@ -113,23 +114,27 @@ proc rank_taps {candidates used x y target reach feed_reach} {
       }
     }
     lassign $nearest distance iterm pin_x pin_y
-    if {$distance <= $reach} {
-      set guess [expr {[get_property [pin_of $iterm] arrival_min_rise] + ($distance > $feed_reach ? 16.0 : 8.0)}]
-      lappend ranked [list [expr {abs($guess - $target)}] $net $pin_x $pin_y $distance]
+    if {$distance > $reach} {
+      continue
+    }
+    set arrival [get_property [pin_of $iterm] arrival_min_rise]
+    lappend ranked [list [expr {abs($arrival + 16.0 - $target)}] $net $pin_x $pin_y 1]
+    if {$distance <= $feed_reach} {
+      lappend ranked [list [expr {abs($arrival + 8.0 - $target)}] $net $pin_x $pin_y 0]
     }
   }
-  return [lrange [lsort -real -index 0 $ranked] 0 11]
+  return [lrange [lsort -real -index 0 $ranked] 0 19]
 }
 
-# Join an SRAM's clock buffer to a tree net, through the feed buffer at the
-# net's pin where that pin lies beyond the feed reach
-proc join_tap {buffer feed feed_net net x y distance feed_reach} {
+# Join an SRAM's clock buffer to a tree net, directly or through the feed
+# buffer at the net's pin
+proc join_tap {buffer feed feed_net net x y fed} {
   foreach iterm [list [$buffer findITerm A] [$feed findITerm A]] {
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
   }
-  if {$distance > $feed_reach} {
+  if {$fed} {
     [$feed findITerm A] connect $net
     $feed setLocation $x $y
     [$buffer findITerm A] connect $feed_net
@@ -144,7 +149,7 @@ proc join_tap {buffer feed feed_net net x y distance feed_reach} {
 # inner nets of the tree that pass within SLICE_SRAM_CLOCK_REACH of the pin
 # are tried, one SRAM each, so that no flop's leaf is loaded. A net farther
 # than SLICE_SRAM_CLOCK_FEED feeds the buffer through a small one at its
-# pin, so that the long wire loads neither the tree nor the SRAM's edge.
+# pin, so that the long wire loads neither the tree nor the SRAM's buffer.
 set lead $::env(SLICE_SRAM_CLOCK_LEAD)
 set reach [expr {$::env(SLICE_SRAM_CLOCK_REACH) * $dbu}]
 set feed_reach [expr {$::env(SLICE_SRAM_CLOCK_FEED) * $dbu}]
@@ -175,17 +180,18 @@ foreach entry $srams {
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
 
-  # Time the best few nets, and reach twice as far if none comes within 8 ps
+  # Time the best few nets, and reach twice and four times as far while none
+  # comes within 8 ps
   set best ""
-  foreach scale {1 2} {
+  foreach scale {1 2 4} {
     foreach trial [rank_taps $candidates $used $pin_x $pin_y $target [expr {$scale * $reach}] $feed_reach] {
-      lassign $trial score net x y distance
-      join_tap $buffer $feed $feed_net $net $x $y $distance $feed_reach
+      lassign $trial score net x y fed
+      join_tap $buffer $feed $feed_net $net $x $y $fed
       estimate_parasitics -placement
       set sram_arrival [get_property [pin_of $clock_pin] arrival_min_rise]
       set trial_lead [expr {[mean [lmap pin $flop_pins {get_property $pin arrival_min_rise}]] - $sram_arrival}]
       if {$best eq "" || abs($trial_lead - $lead) < abs([lindex $best 0] - $lead)} {
-        set best [list $trial_lead $net $x $y $distance]
+        set best [list $trial_lead $net $x $y $fed]
       }
     }
     if {$best ne "" && abs([lindex $best 0] - $lead) <= 8.0} {
@@ -193,13 +199,13 @@ foreach entry $srams {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 30 "no clock net passes within [expr {2 * $::env(SLICE_SRAM_CLOCK_REACH)}] um of [$inst getName]"
+    utl::error FLW 30 "no clock net passes within [expr {4 * $::env(SLICE_SRAM_CLOCK_REACH)}] um of [$inst getName]"
   }
-  lassign $best trial_lead net x y distance
-  join_tap $buffer $feed $feed_net $net $x $y $distance $feed_reach
+  lassign $best trial_lead net x y fed
+  join_tap $buffer $feed $feed_net $net $x $y $fed
   dict set used $net 1
   set kept [list $buffer $sram_net]
-  if {$distance > $feed_reach} {
+  if {$fed} {
     lappend kept $feed $feed_net
   } else {
     odb::dbInst_destroy $feed
@@ -208,8 +214,8 @@ foreach entry $srams {
   foreach object $kept {
     $object setDoNotTouch 1
   }
-  puts [format "slice clock tree: %s hangs on %s, %.1f um away, %.1f ps ahead at the fast corner" \
-    [$inst getName] [$net getName] [expr {$distance / double($dbu)}] $trial_lead]
+  puts [format "slice clock tree: %s hangs on %s%s, %.1f ps ahead at the fast corner" \
+    [$inst getName] [$net getName] [expr {$fed ? " through a feed buffer" : ""}] $trial_lead]
   incr index
 }
 estimate_parasitics -placement

@@ -4,6 +4,9 @@
 # platform's single figure (51 ohm/um against 19 on M5)
 set_wire_rc -clock -layer M5
 
+# Bound the tree's skew and the slew at its sinks
+source $::env(CLOCK_TREE_LIMITS_TCL)
+
 # Take the SRAM clock pins off the clock before the tree is built. The tree
 # builder would put them on a macro tree of their own, clocked well ahead of
 # the registers; slice_cts_repair.tcl hangs each one on the register tree.

@@ -6,3 +6,6 @@
 # platform's 25% held back, the few nets that cross an SRAM, where M6 is the
 # only horizontal layer, overflowed by a track.
 set_global_routing_layer_adjustment M6 0.10
+
+# Keep the router to the floorplan's tracks
+source $::env(GLOBAL_ROUTE_TRACKS_TCL)

@@ -58,7 +58,10 @@ export SKIP_REPORT_METRICS = 0
 # Build the tree from SLVT buffers with a bounded skew and a sink slew well
 # inside sign-off's 60 ps at the typical corner.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_setup.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -max_sink_slew 60 -no_inverters
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
+export CTS_SKEW_LIMIT = 25
+export CTS_SINK_SLEW_LIMIT = 60
+export CLOCK_TREE_LIMITS_TCL ?= $(PROJECT_DIR)/tools/hooks/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_repair.tcl
 export SLICE_TIMING_SDC = $(SLICE_SDC)
@@ -76,6 +79,7 @@ export SLICE_SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 # Global route
 # Keep the router to the tracks that the floorplan made, so that every third
 # M6 track stays free for the top.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_TRACKS_TCL ?= $(PROJECT_DIR)/tools/hooks/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_report.tcl
