@@ -22,7 +22,7 @@ ci:
 # Check lock, design files, bench and mutants at both levels
 ci-function:
 	$(SIGNOFF) run signoff/wse.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse
-	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design --out $(CI_OUT)/wse_slice
+	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse_slice
 
 # Build both levels through placement
 ci-flow:
