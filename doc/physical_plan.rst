@@ -112,7 +112,16 @@ never made, so 1,395 of the 4,185 M6 tracks over a slice stay free for the
 top. The abstract obstructs M1 to M5 over the whole slice (but the 0.3 um
 strip of pins at the north edge). On M6 it obstructs only the slice's own
 tracks: all of them when it is written from the placement, and only the
-pieces that hold metal when it is written from the routed slice.
+pieces that hold metal when it is written from the routed slice. Writing
+the routed abstract stops with an error if any wire or via of the slice
+lies on a free track.
+
+The router keeps to the tracks that the floorplan makes, so that no closer
+tracks appear on M6 where the die is full. Global routing holds back 10% of
+M6 and the platform's 25% of the other layers, because each pair of the
+slice's own M6 tracks has a free track beside it. Over an SRAM, which blocks
+M1 to M4, M6 is the only horizontal layer, and with 25% held back there the
+route overflowed by a track (run s06).
 
 Supply
 ~~~~~~
@@ -331,19 +340,103 @@ in its reports folder.
 Clocks
 ------
 
-The layout so far has ideal clocks. The clock tree is to be built as
-follows. ``clk`` enters at the north edge's centre. The top's tree drives
+Slice tree
+~~~~~~~~~~
+
+``clk`` enters the slice at its north edge over column 1. A tree of SLVT
+buffers (BUFx24 at the root, BUFx4, BUFx8 and BUFx12f below) drives the
+23,113 flops and the 99 clock gates, and balances the gated branches against
+the free ones. It is held to 25 ps of skew and a sink slew of 60 ps at the
+slow corner, which keeps sign-off's 60 ps at the typical corner well in
+hand, and its wires are estimated as M5 (19 ohm/um) rather than with the
+platform's single figure of 51 ohm/um.
+
+Each SRAM's clock arrives about 40 ps before the mean clock of its 138
+input flops at the fast corner, which covers the SRAM's 50 ps hold there.
+The SRAM clock pins are taken off the clock before the tree is built,
+because the tree builder would put them on a macro tree of their own. Each
+is then hung on an inner net of the tree, one that drives no flop, through
+a BUFx12f beside the SRAM that drives its 25 fF clock pin. A net farther
+than 10 um from the pin feeds that buffer through a BUFx4f at the net's own
+pin, so that the long wire loads neither the tree nor the SRAM's buffer.
+About twenty nets near each SRAM are timed, directly and through the feed
+buffer, and the one whose lead comes nearest 40 ps is kept. Every delay is
+about 1.7 times longer at the slow corner, so the lead is larger there. The
+SRAM inputs keep over 260 ps of setup slack with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run s07)
+     - slow (SS)
+     - fast (FF)
+   * - flops' clock arrival
+     - 290.1 to 309.6 ps
+     - 163.5 to 182.7 ps
+   * - SRAM clock ahead of its input flops
+     - 64 to 90 ps
+     - 33 to 47 ps
+   * - slowest clock pin slew
+     - 34.6 ps
+     -
+   * - SRAM clock pin slew
+     - 22 to 24 ps
+     -
+
+Once the tree stands, the constraints are read again, so that every port
+delay counts from the registers' mean clock arrival, and the setup check
+from ``scan_en`` is dropped for the rest of the flow. Sign-off's functional
+mode holds ``scan_en`` low and scan shift runs at 5 ns, so its tree to
+every flop need not meet 740 ps, while its hold and that of the chains
+stay. Slews, setup and hold are then repaired at both corners with 10 ps of
+hold margin.
+
+Top tree
+~~~~~~~~
+
+The top has ideal clocks so far. Its tree is to be built as follows.
+``clk`` enters at the north edge's centre. The top's tree drives
 the band's flops, the south strip's flops through the channels between the
 slices, the eight top SRAMs and the four slices' clock pins, which are
-balanced against the insertion delay in the slice's timing view. ``reg_clk``
-drives only the register side of ``wse_regs``.
+balanced against the insertion delay in the slice's timing view (259 ps
+at the slow corner, 173 ps at the fast one). ``reg_clk`` drives only the
+register side of ``wse_regs``. The top's SRAMs are to be clocked about
+40 ps ahead of their input flops in the same way as the slice's.
 
-Each SRAM's clock is to arrive about 40 ps before the clocks of its input
-flops, which covers the SRAM's 50 ps hold at the fast corner. The SRAM clock
-pins are therefore taken off the register tree before it is built and hung
-on an earlier branch of their own. The input flops of each SRAM sit in the
-channel on its pin side, within a few micrometres of its pins, and the
-channel leaves room for that branch's buffer.
+Routed slice
+------------
+
+The slice is routed on M2 to M6 with no router violation, and sign-off's
+slack, clocks and electrical checks pass on it (run s07). Timing is on
+extracted wires, one corner a session, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``wse_slice``
+   * - standard cells, without taps and fillers
+     - 91,142, after 7,153 hold buffers were added
+   * - design area
+     - 26,650 um2, 60% of the core
+   * - global route overflow
+     - 0
+   * - wire
+     - 578,536 um, 44,157 um of it on M6
+   * - setup slack, SS / TT / FF
+     - +12.3 / +109.6 / +151.3 ps
+   * - hold slack, SS / TT / FF
+     - +25.7 / +15.1 / +8.5 ps
+   * - clock skew, port skew
+     - 23.2 ps, 8.9 ps
+   * - clock pin slew at TT
+     - 25.3 ps (limit 60 ps)
+   * - M6 wire on a free track
+     - none
+
+.. image:: images/wse_slice_routed.png
+   :width: 40%
+
 
 Placed results
 --------------
@@ -398,10 +491,11 @@ earlier slice placement the top reached -36.4 ps (run t08).
 Open items
 ----------
 
-The layout has no clock tree, routing, hold repair or IR analysis yet, so
-these results rest on estimated wires, ideal clocks, the SRAMs' typical-only
-view derated by 10%, and, at the top, a slice view written from its
-placement. Each is an estimate until the routed views replace it.
+The top has no clock tree, routing or hold repair yet, so its results rest
+on estimated wires and ideal clocks. Neither level has had its IR drop
+analyzed. Every slack through an SRAM rests on its typical-only view derated
+by 10%. The slice's routed views replace the ones written from its
+placement, in ``build/wse_slice/final/``.
 
 At the top, the switch crossing overflows at global route. About 3,350
 guides on M4 and M6 cross each side of the switch in the band, against
@@ -444,6 +538,19 @@ Building the layout
      - every step as far as the flow goes
    * - ``make final-LEVEL``
      - the placed DEF and the netlist that sign-off reads
+   * - ``make cts-slice``, ``make grt-slice``, ``make route-slice``,
+       ``make finish-slice``
+     - the slice's clock tree, global route, detailed route with fillers,
+       and final report with the GDS
+   * - ``make final-slice``
+     - the routed slice's DEF, netlist and GDS in ``build/wse_slice/final/``
+   * - ``make routed-abstract-slice``
+     - the routed slice's LEF and timing views, each corner in a session of
+       its own, in ``build/wse_slice/final/``
+   * - ``make clean-slice-layout``, ``make clean-slice-cts``,
+       ``make clean-slice-route``
+     - remove the slice's stages from the floorplan, the clock tree or the
+       global route on, so that the next build starts there
    * - ``make paths-slice``, ``make paths-top``, ``make vt-slice``,
        ``make vt-top``, ``make congestion-top``
      - worst paths, threshold voltage shares and the global-route crossing

@@ -14,3 +14,5 @@ s04,wse_slice,placement,functional,24.0,0.0,-6.7,,,25822,82515,s02_slice_first_p
 s05,wse_slice,placement,functional,16.1,0.0,,,,25822,82696,s02_slice_first_placement.rst
 t09,wse,global route,functional,-129.9,-2613.2,-9.7,117925,,,70299,t05_top_crossing.rst
 t10,wse,global route,functional,-100.0,-1386.6,,129380,,204783,68838,t05_top_crossing.rst
+s06,wse_slice,routed,sign-off,18.4,0.0,7.9,0,0,,90652,s06_slice_clock_tree_route.rst
+s07,wse_slice,routed,sign-off,12.3,0.0,8.5,0,0,26650,91142,s06_slice_clock_tree_route.rst
