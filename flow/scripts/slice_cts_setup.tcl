@@ -9,7 +9,7 @@ source $::env(CLOCK_TREE_LIMITS_TCL)
 
 # Take the SRAM clock pins off the clock before the tree is built. The tree
 # builder would put them on a macro tree of their own, clocked well ahead of
-# the registers; slice_cts_repair.tcl hangs each one on the register tree.
+# the registers. slice_cts_repair.tcl hangs each one on the tree afterwards.
 set block [ord::get_db_block]
 set detached 0
 foreach inst [$block getInsts] {
