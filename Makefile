@@ -43,7 +43,7 @@ define orfs
 	  $(2)
 endef
 
-.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
+.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top route-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
 
 flow:
 	$(MAKE) synth-slice
@@ -128,6 +128,11 @@ paths-slice:
 congestion-top:
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl REPORT_STAGE=$(REPORT_STAGE) \
 	  CONGESTION_GROUP='u_switch.*' RUN_LOG_NAME_STEM=congestion,$(TOP_SDC))
+
+# Global route of the placed top, its crossing count and its timing on the
+# routed wires, saved as 3_grt
+route-top:
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=3_grt,$(TOP_SDC))
 
 vt-slice:
 	$(call orfs,wse_slice,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/vt_share.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=vt_$(REPORT_STAGE),$(SLICE_SDC))

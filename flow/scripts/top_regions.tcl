@@ -62,6 +62,63 @@ for {set stack 0} {$stack < 4} {incr stack} {
     [list "${prefix}g_entry*" "${prefix}*select*" "${prefix}head_*" "${prefix}count*" "${prefix}*pointer*"]
 }
 
+# Add each FIFO's read multiplexer to its region: every unnamed cell whose
+# inputs all come from the region, a few levels deep. Synthesis leaves those
+# cells without the FIFO's name, and placed freely they sat above the switch,
+# so that its 2,048 input wires ran down through the band's vertical tracks
+# at the switch and overflowed them (run t13).
+proc add_input_cone {block region levels} {
+  set members [dict create]
+  foreach inst [$region getRegionInsts] {
+    dict set members [$inst getId] 1
+  }
+  set added 0
+  for {set level 0} {$level < $levels} {incr level} {
+    set candidates [dict create]
+    foreach inst [$region getRegionInsts] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[string first . [$cell getName]] < 0 && [$cell getRegion] eq "NULL"} {
+            dict set candidates [$cell getId] $cell
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {id cell} $candidates {
+      set inside 1
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && ![dict exists $members [[$driver getInst] getId]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        $region addInst $cell
+        dict set members $id 1
+        incr count
+      }
+    }
+    incr added $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "top regions: [$region getName] takes $added cells of its read path"
+}
+
+for {set stack 0} {$stack < 4} {incr stack} {
+  add_input_cone $block [$block findRegion receive_$stack] 4
+}
+
 # Keep each activation SRAM's read register and its clock gate in the
 # channel on the SRAM's pin side, since the SRAM output goes straight into it
 set channel [expr {round($::env(TOP_SRAM_CHANNEL) * $dbu)}]

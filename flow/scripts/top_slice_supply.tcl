@@ -9,6 +9,79 @@ set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via [$tech findVia VIA67]
 
+# Take the top's M6 straps off the slices. Near a slice's foot the routed
+# slice's abstract leaves M6 open, and the grid generator then runs a strap
+# straight across the slice and onto its M6 supply wires. Each such strap is
+# cut back to the channels, and its cuts over the slices go with it.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wse_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set slice_boxes [lsort -integer -index 0 $slice_boxes]
+
+proc over_slice {slice_boxes x1 y1 x2 y2} {
+  foreach slice $slice_boxes {
+    lassign $slice left bottom right top
+    if {$x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc via_layers {box} {
+  set block_via [$box getBlockVia]
+  if {$block_via ne "NULL"} {
+    return [list [[$block_via getBottomLayer] getName] [[$block_via getTopLayer] getName]]
+  }
+  set tech_via [$box getTechVia]
+  if {$tech_via ne "NULL"} {
+    return [list [[$tech_via getBottomLayer] getName] [[$tech_via getTopLayer] getName]]
+  }
+  return {}
+}
+
+set straps 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      if {![over_slice $slice_boxes $x1 $y1 $x2 $y2]} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {"M6" in [via_layers $box]} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $m6} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      set left $x1
+      foreach slice $slice_boxes {
+        lassign $slice slice_left bottom slice_right top
+        if {$slice_left > $left && $slice_left < $x2} {
+          odb::dbSBox_create $swire $m6 $left $y1 $slice_left $y2 STRIPE
+        }
+        set left [expr {max($left, $slice_right)}]
+      }
+      if {$left < $x2} {
+        odb::dbSBox_create $swire $m6 $left $y1 $x2 $y2 STRIPE
+      }
+      incr straps
+    }
+  }
+}
+puts "top grid: $straps M6 straps cut back off the slices"
+
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set straps {}

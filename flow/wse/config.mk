@@ -21,7 +21,7 @@ include $(FLOW_DIR)/wse_slice/outline.mk
 export SLICE_GAP = 12.000
 export SLICE_END_GAP = 6.000
 export SOUTH_STRIP = 10.240
-export BAND_HEIGHT ?= 90.000
+export BAND_HEIGHT ?= 117.000
 export TOP_WIDTH := $(shell echo "4 * $(SLICE_WIDTH) + 3 * $(SLICE_GAP) + 2 * $(SLICE_END_GAP)" | bc)
 export TOP_HEIGHT := $(shell echo "x = $(SOUTH_STRIP) + $(SLICE_HEIGHT) + $(BAND_HEIGHT); scale = 0; (x / 0.27 + 1) * 0.27" | bc -l)
 export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -32,6 +32,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export RECEIVE_REGION = 80 30
 export SWITCH_REGION = 100 35
 export TOP_SRAM_CHANNEL = 10.0
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/top_channels.tcl
+export CHANNEL_KEEPOUT = 40.0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
@@ -54,6 +56,6 @@ export PRE_GLOBAL_PLACE_TCL = $(LONG_NETS_TCL)
 export LONG_NETS = g_rx*u_rx.strip_data*
 export LONG_NET_LAYERS = M7
 export PLACE_DENSITY = 0.45
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_finish.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
