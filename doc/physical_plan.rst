@@ -170,11 +170,11 @@ Die
    * - slices
      - 267.84 um, at x = 6.0, 186.912, 367.824 and 548.736 um
    * - band
-     - 90.2 um, from 278.08 um to the die's top
+     - 117.2 um, from 278.08 um to the die's top
    * - height
-     - 368.28 um, a whole number of rows
+     - 395.28 um, a whole number of rows
    * - area
-     - 266,505 um2
+     - 286,044 um2
 
 The slices stand in a row on the south strip, 12 um apart, with 6 um at the
 west and east ends, all in R0. Their x positions are multiples of the M5
@@ -184,8 +184,10 @@ The band holds the activation store's eight SRAMs upright, four at each end
 of the band, in buffer order: SRAMs 0 to 3 (buffer 0) at the west end in
 orientation MY, so that their pins face east, and SRAMs 4 to 7 (buffer 1) at
 the east end in R0, pins facing west. Each SRAM has a 10 um channel on its
-pin side for its input and read registers. An SRAM is 84 um high, which sets
-the band at about 90 um. No SRAM stands on the crossing at the switch.
+pin side for its input and read registers. An SRAM is 84 um high and stands
+in the middle of the band's height. The band is set by the tracks that the
+switch crossing needs (see `Routing and the switch crossing`_), not by the
+SRAMs. No SRAM stands on the crossing at the switch.
 
 Placement regions keep the units where the data flow wants them.
 
@@ -202,7 +204,8 @@ Placement regions keep the units where the data flow wants them.
    * - ``receive_p``
      - 80 x 30 um at the foot of the band above slice p, on the side toward
        the switch and clear of its region
-     - stack p's receive FIFO, its read selects and head registers
+     - stack p's receive FIFO, its read selects and head registers, and the
+       unnamed gates of its read multiplexer
    * - ``switch``
      - 100 x 35 um at the foot of the band, centred over the channel between
        slices 1 and 2
@@ -214,6 +217,18 @@ Placement regions keep the units where the data flow wants them.
 The regions are declared inclusive, but the placer keeps other cells out of
 them, so each box is sized for its cells at about half density. A region over the whole band pushed the
 activation store into the channels (run t03).
+
+Synthesis leaves a FIFO's read multiplexer without the FIFO's name, so the
+region also takes every unnamed cell whose inputs all come from the region,
+up to four levels deep (about 1,580 cells a stack). Placed on their own,
+these gates sat above the switch, and its 2,048 input wires ran down
+through the band's vertical tracks into it (run t13).
+
+The top 40 um of each channel between slices has no rows
+(``CHANNEL_KEEPOUT``), so no cell is placed there. Repair puts the buffers
+of the switch's and the FIFOs' nets outside their regions, and without the
+keep-out they packed the channel under the switch (1,438 buffers in its top
+40 um in run t11) until its vertical tracks overflowed.
 
 Each stack's beats run from the strip registers to the receive FIFO over
 their own slice on M7 without buffers, about 270 um. The 4,096 nets of that
@@ -234,34 +249,62 @@ the result stream to its east.
 Routing and the switch crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 and uses M8 and M9 for supply. At the
-switch's two sides, about 2,500 wires cross: 2,048 flit wires (two stacks in
-and two slice outputs on each side) and about 450 others.
+The top routes signals on M2 to M7 and uses M8 and M9 for supply. The plan
+counted about 2,500 wires across each side of the switch: 2,048 flit wires
+(two stacks in and two slice outputs on each side) and about 450 others.
+Global route of the placed top showed more. About 3,350 guides cross each
+side on M4 and M6 in the band (runs t08 to t10), because the activation
+store's read and write data, which run from the streams and the AXI port at
+the centre to the SRAMs at both ends, add about 1,300 wires. The band is
+therefore sized for 85% use of the M4 and M6 tracks at that count.
 
 .. list-table::
    :header-rows: 1
 
-   * - tracks across the crossing
-     - count
-   * - band M4 (90.2 um at 0.048 um)
+   * - tracks across one side of the switch
+     - band of 90.2 um
+     - band of 117.2 um
+   * - M4 (0.048 um pitch)
      - 1,879
-   * - band M6 (90.2 um at 0.064 um), less 16% under the M6 straps
+     - 2,441
+   * - M6 (0.064 um pitch), less 16% under the M6 straps
      - 1,180
-   * - free M6 tracks over a slice
-     - 1,395
+     - 1,538
    * - total
-     - 4,454
+     - 3,059
+     - 3,979
+   * - use at 3,350 guides
+     - 110%
+     - 84%
 
-By that count the crossing would need about 56% of its tracks. Global
-route of the placed top (runs t08 and t10) shows more demand: about 2,150
-guides on M4 and 1,240 on M6 cross each side of the switch in the band,
-against 1,879 and about 1,180 tracks, while the free M6 tracks over the
-slices carry only about 400. The activation store's read and write data,
-which run from the streams and the AXI port at the centre to the SRAMs at
-both ends, add about 1,300 wires to the plan's count. 8.4% of the die is
-over its routing capacity, most of the overflow horizontal in the band's
-centre. The crossing is not yet routable, and `Open items`_ lists what is
-left to try.
+Each micrometre of band adds about 34 tracks, so 3,350 / 0.85 = 3,940
+tracks need about 26 um more than 90.2 um, and the die is rounded up to a
+whole number of rows. The band grew beyond the 90 um of review case SR-06,
+which took its height from the upright SRAMs alone, because the crossing
+and not the SRAMs now sets it. The 1,395 free M6 tracks over each slice are
+not counted, and stay as margin.
+
+Global route of run t17 leaves 13,101 tracks of overflow, all of it inside
+the router's 25% reserve. No gcell edge lacks free tracks, and 0.8% of the
+die is above what detailed routing can fill. Most of what remains is
+vertical just above the switch's region and horizontal in the foot of the
+band beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides across a side of the switch (run t17)
+     - west (311.9 um)
+     - east (411.8 um)
+   * - M4, band (2,441 tracks)
+     - 1,699
+     - 2,001
+   * - M6, band (about 1,538 tracks)
+     - 1,030
+     - 1,258
+   * - M6 over the slices (1,395 free tracks)
+     - 252
+     - 208
 
 Power grid
 ----------
@@ -284,8 +327,13 @@ layer.
    * - M8, M9
      - 1.6 um, VDD and VSS every 21.6 um, the supply pins
 
+Near a slice's foot the routed slice's abstract leaves M6 open, and the
+grid generator then runs an M6 strap straight across the slice. The
+floorplan script cuts each such strap back to the channels and removes its
+cuts over the slices.
+
 Where an M7 strap crosses a slice's M6 supply wire of its net, the floorplan
-script draws seven V6 cuts 0.078 um apart across the strap (65,100 for each
+script draws seven V6 cuts 0.078 um apart across the strap (69,440 for each
 net over the four slices), because the grid generator makes none into a
 0.032 um wire. Cuts between M6 and M7 straps are 0.078 um apart and between
 M8 and M9 0.114 um apart, as the design rules ask.
@@ -454,33 +502,37 @@ clock tree.
      - ``wse``
    * - die
      - 168.912 x 267.84 um, 45,242 um2
-     - 723.648 x 368.28 um, 266,505 um2
+     - 723.648 x 395.28 um, 286,044 um2
    * - synthesized cells
      - 78,452
      - 41,508 (with 4 slices and 8 SRAMs)
    * - run
      - s05
-     - t10
+     - t17
    * - placed standard cells
      - 82,696
-     - 68,838
+     - 75,116
    * - worst setup slack
      - +16.1 ps
-     - -100.0 ps
+     - -18.5 ps
    * - total negative slack
      - 0 ps
-     - -1,386.6 ps
+     - -90.0 ps
    * - SLVT share of the cells
      - 7.9%
-     - 15.8%
+     - 18.5%
    * - global route overflow
      - not run
-     - 129,380 (8.4% of the die over capacity)
+     - 13,101 within the reserve (0.8% of the die over capacity)
+   * - worst setup slack at global route
+     - not run
+     - -66.2 ps (TNS -10,177.3 ps)
 
-The top's worst paths start at the slices' outputs, whose timing view gives
-a second clock arc of up to about 300 ps for each registered output, though
-the slice meets each of them with about 100 ps to spare. On the views of an
-earlier slice placement the top reached -36.4 ps (run t08).
+The top is timed on the routed slice's views. Its paths from the slices'
+outputs now meet with about 96 ps to spare, and its worst paths run from
+the strip registers and the FIFOs' read selects to the switch's arbiters and
+input registers. Those paths lose about 50 ps more on the global route's
+wires, where the crossing's detours lengthen them.
 
 .. image:: images/wse_slice_placed.png
    :width: 40%
@@ -497,24 +549,17 @@ analyzed. Every slack through an SRAM rests on its typical-only view derated
 by 10%. The slice's routed views replace the ones written from its
 placement, in ``build/wse_slice/final/``.
 
-At the top, the switch crossing overflows at global route. About 3,350
-guides on M4 and M6 cross each side of the switch in the band, against
-about 3,060 tracks. Each 10 um of band adds about 340 tracks (208 on M4 and
-about 130 on M6 beside its straps), so bringing the crossing to 85% of its
-tracks needs about 900 more, a band of about 117 um. The other ways left are fewer wires
-across the switch (the activation store's read and write data, about 700 a
-side, follow from where its SRAMs, streams and AXI port stand) and signal
-routing above M7, which the top's limits do not allow today.
-
-The slice's timing view has two clock arcs for each registered output, the
-slower up to about 300 ps at small loads, though the slice's own timing of
-those pins shows about 170 ps. Until that is explained the top times its
-paths from the slices against the slower arc, and they miss by up to
-100 ps.
+At the top, global route still overflows the router's reserve around the
+switch, though no gcell edge lacks free tracks. The next step is to repair
+timing on the global route's wires, and to see whether detailed routing
+fills the reserve. Fewer wires across the switch would need the activation
+store's read and write data (about 1,300 wires) to stay at the band's end
+where each SRAM buffer stands, which is a change to the activation store's
+RTL.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times
-and which no repair should chase (-434.3 ps at the slice and -695.1 ps at
+and which no repair should chase (-434.3 ps at the slice and -657.8 ps at
 the top).
 
 Building the layout
@@ -555,6 +600,9 @@ Building the layout
        ``make vt-top``, ``make congestion-top``
      - worst paths, threshold voltage shares and the global-route crossing
        count of a saved stage (``REPORT_STAGE``, default ``3_place``)
+   * - ``make route-top``
+     - the top's global route from its placement, saved as ``3_grt``, with
+       the crossing count and the functional timing on its wires
    * - ``make picture-LEVEL``
      - a picture of a saved stage, drawn from DEF and reduced with
        ImageMagick's ``magick`` (Debian package ``imagemagick``)

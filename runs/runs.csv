@@ -16,3 +16,10 @@ t09,wse,global route,functional,-129.9,-2613.2,-9.7,117925,,,70299,t05_top_cross
 t10,wse,global route,functional,-100.0,-1386.6,,129380,,204783,68838,t05_top_crossing.rst
 s06,wse_slice,routed,sign-off,18.4,0.0,7.9,0,0,,90652,s06_slice_clock_tree_route.rst
 s07,wse_slice,routed,sign-off,12.3,0.0,8.5,0,0,26650,91142,s06_slice_clock_tree_route.rst
+t11,wse,global route,functional,-285.9,-168684.9,,23464,,,,t11_top_band.rst
+t12,wse,global route,functional,-338.5,-124997.0,,15011,,,,t11_top_band.rst
+t13,wse,global route,functional,-173.6,-144972.5,,12365,,,,t11_top_band.rst
+t14,wse,global route,functional,-82.3,-7911.1,,12010,,,,t11_top_band.rst
+t16,wse,global route,functional,-147.4,-26880.7,,13475,,,,t11_top_band.rst
+t17,wse,placement,functional,-18.5,-90.0,-8.2,,,,75116,t11_top_band.rst
+t17,wse,global route,functional,-66.2,-10177.3,,13101,,,75116,t11_top_band.rst
