@@ -173,6 +173,25 @@ The floorplan check passes all its items on the routed DEF, among them the
 routed abstract obstructs M6 in about 7,100 pieces on the slice's own tracks
 and none on a free track.
 
-Not checked here: the placement, macros, grid, routing, DRC and LVS groups
-of sign-off (see the record's later runs), equivalence of the routed netlist
-with the RTL, power and IR drop.
+Sign-off's layout groups pass on s07 as well. Its DRC deck ran on a sample
+of the die, and its LVS traced metal and vias to the cells' pins, since
+ASAP7 has no LVS deck:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  macros       7 of 7 items passed, 66 s
+   PASS  routing      6 of 6 items passed, 338 s
+   PASS  lvs          7 of 7 items passed, 145 s
+   PASS  drc          3 of 3 items passed, 378 s
+           note: the deck ran on 92 of the die's 459 windows; --seed draws others
+           note: 46257 markers lie in 10 rules that stock blocks break too, and are not judged
+
+The SRAMs have no layout and stand in both decks as their LEF pins.
+
+The routed netlist of s07 (``build/wse_slice/final/wse_slice.v``) is equal
+to the RTL by ``make eqcheck-slice SLICE_NETLIST=build/wse_slice/final/wse_slice.v``,
+with ``scan_en`` held low and the scan outputs left out, in 35 s. Not run
+here: the rest of sign-off (function, its own equivalence check, crossings,
+constraints, antenna, power and IR drop), which needs a whole run.
