@@ -94,6 +94,9 @@ the share of the die beyond what detailed routing can fill rose from 1.4%
 to 4.9%, so it only hid the demand. t16 also put the unnamed gates that
 drive only the switch into the switch's region (4,261 cells, two levels).
 Overflow, the die over capacity and timing at global route all got worse.
+Those gates each combine the data of several stacks (a rule that gave each
+to the first FIFO it reads would have put 2,040 of them into stack 0's
+region), so they can't follow a single FIFO either.
 A run of 150 rounds in place of 50 changed nothing (t15, not listed), since
 the router stopped after 23 rounds either way.
 
@@ -182,6 +185,10 @@ would need the store built as two halves, each SRAM buffer with the streams
 that fill it and its share of the AXI reads at its own end of the band,
 which is a change to its RTL. That would take most of those 1,300 wires
 off the switch's sides.
+
+The floorplan check passes all twelve items on t17's DEF, and sign-off's
+early run passes lock, placement, exceptions, constraints and SDC (verdict
+PARTIAL, as an early run must be).
 
 Not checked: detailed routing, hold, the clock tree, the fast corner, and
 timing repair on the global route's wires.
