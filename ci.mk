@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff model-install
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff model-install route-check-slice
 
 # Run every landing's checks, stopping at the first failure
 ci:
@@ -24,12 +24,16 @@ ci-function:
 	$(SIGNOFF) run signoff/wse.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse
 	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse_slice
 
-# Build both levels through placement
+# Build the slice through routing and the top through placement
 ci-flow:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory place-slice
-	$(MAKE) --no-print-directory abstract-slice
-	$(MAKE) --no-print-directory final-wse_slice
+	$(MAKE) --no-print-directory cts-slice
+	$(MAKE) --no-print-directory route-slice
+	$(MAKE) --no-print-directory finish-slice
+	$(MAKE) --no-print-directory route-check-slice
+	$(MAKE) --no-print-directory routed-abstract-slice
+	$(MAKE) --no-print-directory final-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory final-wse
@@ -40,6 +44,10 @@ ci-early:
 	$(SIGNOFF) run signoff/wse.toml --early $(BUILD)/wse/final/wse.def --out $(CI_OUT)/wse.early
 
 ci-floorplan: floorplan-check-slice floorplan-check-top
+
+# Fail on a router violation or negative slack that the pending list lacks
+route-check-slice:
+	python3 flow/checks/route_check.py wse_slice $(BUILD)/wse_slice/logs/asap7/wse_slice/base signoff/pending
 
 # Prove the netlists of the last stage that the flow reached
 ci-equivalence:

@@ -246,6 +246,25 @@ moved onto a slice's free track, an M6 blockage added to the slice LEF over a
 free track, a chain cut at one scan input, a missing DEF and a setting that
 is not a number each failed their check.
 
+Route check
+-----------
+
+Once a level is routed, CI also runs ``flow/checks/route_check.py`` on the
+layout flow's metrics of that level (``make route-check-slice``). It fails
+on any router violation or antenna violation left after detailed routing,
+and on negative setup or hold slack in the flow's final report, unless
+``signoff/pending`` lists the level's ``routing`` or ``slack`` check. A
+missing metrics file or key fails it too. On copies of the routed slice's
+metrics with three violations and -4.2 ps of setup slack it failed:
+
+.. code-block:: text
+
+   FAIL  detailedroute__route__drc_errors   3
+   PASS  detailedroute__antenna__violating__nets 0
+   FAIL  finish__timing__setup__ws          -4.2 ps
+   PASS  finish__timing__hold__ws           9.0 ps
+   route check wse_slice: 2 passed, 2 failed
+
 Not checked
 -----------
 
