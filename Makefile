@@ -48,8 +48,11 @@ endef
 flow:
 	$(MAKE) synth-slice
 	$(MAKE) place-slice
-	$(MAKE) abstract-slice
-	$(MAKE) final-wse_slice
+	$(MAKE) cts-slice
+	$(MAKE) route-slice
+	$(MAKE) finish-slice
+	$(MAKE) routed-abstract-slice
+	$(MAKE) final-slice
 	$(MAKE) synth-top
 	$(MAKE) place-top
 	$(MAKE) final-wse

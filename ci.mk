@@ -24,7 +24,7 @@ ci-function:
 	$(SIGNOFF) run signoff/wse.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse
 	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse_slice
 
-# Build the slice through routing and the top through placement
+# Build the slice through routing and the top through global route
 ci-flow:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory place-slice
@@ -36,6 +36,7 @@ ci-flow:
 	$(MAKE) --no-print-directory final-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory final-wse
 
 # Hold each placed level's constraints to the limits
