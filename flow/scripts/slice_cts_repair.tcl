@@ -176,7 +176,7 @@ foreach entry $srams {
   $clock_pin connect $sram_net
   set feed [odb::dbInst_create $block $feed_master "sram_clock_feed_$index"]
   $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block "sram_clock_feed_$index"]
+  set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
 
