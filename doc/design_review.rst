@@ -95,8 +95,10 @@ First review
        tracks at the switch crossing.
      - medium
      - The activation store's SRAMs stand west and east of the switch, off
-       the crossing.
-     - top global-route congestion in runs/
+       the crossing. Global route still overflowed at the crossing with a
+       90 um band, so the band was raised to 117.2 um, sized from the
+       guides that cross the switch's sides.
+     - top global-route congestion in runs t05 and t11
    * - DR-12
      - The slice outline ignored scan flops and would start at 61 to 63%.
      - medium
@@ -160,7 +162,8 @@ Second review
      - medium
      - Each SRAM's clock arrives about 40 ps before its input flops' clocks.
        The SRAM input paths are short and can spare the setup time.
-     - clock tree plan; hold slack at FF in sign-off
+     - slice clock tree (33 to 47 ps of lead at FF) and hold slack at FF in
+       sign-off, run s07; the top's tree is not built yet
    * - SR-05
      - At C = 1 with ``m_axis_res_tready`` low for 1,000 cycles, slices kept
        consuming tiles and results were lost. A gap in the activation stream
@@ -175,5 +178,6 @@ Second review
        process, whose fins and gates all run one way.
      - medium
      - The top's SRAMs stand upright (R0, R180, MX or MY) at the band's west
-       and east ends, and the band is about 90 um high.
+       and east ends, which needs a band of at least about 90 um. The band
+       is now 117.2 um, set by the switch crossing (DR-11).
      - floorplan check of macro orientation

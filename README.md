@@ -17,12 +17,23 @@ store (eight SRAMs), the result assembly and the register port.
 
 ![Placed top with its four slices](doc/images/wse_placed.png)
 
-*Placed top level, run t05 of `runs/` (not routed).*
+*Placed top level with its four slices, run t17 of `runs/`.*
 
 ## Status
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the full sign-off runs are still open.
+The design is **not signed off**. The slice is routed, with GDS and routed
+views, and passes sign-off's timing, layout and deck groups (run s07). The
+top is placed and globally routed, with the switch crossing still short of
+tracks; its clock tree, detailed routing and GDS are open, and neither level
+has had a whole sign-off run yet.
+
+Closed: specification, reference model, RTL of both levels, testbench with
+its figures, coverage and mutants, the protocol models, constraints by mode,
+synthesis, floorplans, scan, placement of both levels, the slice's clock
+tree, routing, GDS and abstract, equivalence of the layout netlists, and the
+floorplan, reset, scan and route checks. Open: the top's routing and clock
+tree, whole sign-off runs at both levels, power and IR drop, and the two
+late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
@@ -30,16 +41,21 @@ routing, GDS and the full sign-off runs are still open.
 | slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 5f4d5ce, bench `burst` |
 | bench runs | all pass | 11 of 11 | 5f4d5ce, `signoff run --only lock,design,bench` |
 | line and branch coverage | 90% | 99.8% and 99.3% | 5f4d5ce, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 5f4d5ce, sign-off mutants |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | 5f4d5ce and eaac729, sign-off mutants |
 | slice cells | about 72,000 (ceiling 144,000) | 78,452 after synthesis | run s01 |
-| top cells (own) | planned 28,000, corrected to 42,000 (ceiling 56,000) | 41,508 after synthesis | run t01 |
-| slice placed setup slack, slow corner | -37 ps or better | +26.3 ps | run s03 |
-| top placed setup slack, slow corner | -37 ps or better | -12.8 ps (functional) | run t05 |
-| top global-route overflow at the switch crossing | none | 259,427 | run t05, open |
-| SLVT share | 35% of cells at most | slice 9.5%, top 18.1% | runs s03, t05 |
-| setup and hold at every corner and mode after routing | no violation | not run yet | |
+| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,508 after synthesis | run t01 |
+| slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
+| top placed setup slack, slow corner | -37 ps or better | -18.5 ps | run t17 |
+| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s07, sign-off slack |
+| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
+| slice router violations, global route overflow | none | 0, 0 | run s07 |
+| top global route overflow at the switch crossing | none | 13,101 (all within the router's reserve) | run t17, open |
+| SLVT share | 35% of cells at most | slice 7.9%, top 18.5% | runs s05, t17 |
+| slice DRC and LVS | no class of error beyond a stock block's | pass (DRC on 92 of 459 windows) | run s07 |
 | static IR drop | slice 1.0%, top 1.5% | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+
+A run's figures come from the scripts at the commit that added its row to
+`runs/runs.csv`; its record in `runs/` gives the report lines.
 
 The open items, each with its figure, are in `signoff/pending`.
 
