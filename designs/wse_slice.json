@@ -69,7 +69,8 @@
       "+test=backpressure +seed=1",
       "+test=resets +seed=1",
       "+test=csr_reset +seed=1",
-      "+test=numerics +seed=1"
+      "+test=numerics +seed=1",
+      "+test=protocol +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

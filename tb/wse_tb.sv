@@ -380,8 +380,10 @@ module wse_tb;
     fail($sformatf("%s: block not idle, STATUS %08h", what, status));
   endtask
 
-  task automatic start_job(input int cblocks, input bit reuse, output wse_job job);
-    wait_block_idle("start");
+  task automatic start_job(input int cblocks, input bit reuse, output wse_job job, input bit wait_idle = 1);
+    if (wait_idle) begin
+      wait_block_idle("start");
+    end
     act_model.release_pending = !reuse;
     csr_write(ADDR_CTRL, ctrl_word(1'b1, 1'b0, reuse, cblocks));
     if (!reuse) begin

@@ -151,6 +151,8 @@ package wse_tb_pkg;
     int cut_after;
     int delay_before;
     bit expect_drop;
+    longint not_before;
+    bit [BEATS_PER_TILE-1:0] gap_before;
 
     // Filled in by the stack
     int stack;
@@ -170,6 +172,8 @@ package wse_tb_pkg;
       cut_after = BEATS_PER_TILE;
       delay_before = 0;
       expect_drop = 0;
+      not_before = 0;
+      gap_before = '0;
       stack = -1;
       slot = -1;
       sent = 0;
@@ -240,6 +244,10 @@ package wse_tb_pkg;
 
   // Cycles from csr_req rising until a register write has surely reached the core
   localparam int WRITE_REACH = 20;
+
+  // Credits and grants as the stacks saw them
+  int grant_queue_depth [STACKS][SLICES][SLOTS];
+  int dropped_at_grant [STACKS];
 
   // Outputs are judged only once the first reset of their domain has acted
   bit core_reset_acted = 0;

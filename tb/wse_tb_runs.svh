@@ -22,6 +22,7 @@
     case (name)
       "cblocks": return 40000;
       "errors": return 40000;
+      "protocol": return 60000;
       default: return 30000;
     endcase
   endfunction
@@ -39,6 +40,7 @@
       "resets": run_resets();
       "csr_reset": run_csr_reset();
       "numerics": run_numerics();
+      "protocol": run_protocol();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1110,3 +1112,5 @@
       end
     end
   endtask
+
+  `include "wse_tb_protocol.svh"

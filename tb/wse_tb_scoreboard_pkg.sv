@@ -157,6 +157,7 @@ package wse_tb_scoreboard_pkg;
     int releases [SLICES];
     longint release_cycles [$];
     longint slice_release_cycles [SLICES][$];
+    int release_order [SLICES][$];
     bit credits_closed;
     bit abort_round;
     longint abort_reach_cycle;
@@ -202,6 +203,7 @@ package wse_tb_scoreboard_pkg;
         next_release[s] = 0;
         releases[s] = 0;
         slice_release_cycles[s].delete();
+        release_order[s].delete();
         for (int k = 0; k < SLOTS; k++) begin
           outstanding[s][k] = null;
         end
@@ -364,6 +366,7 @@ package wse_tb_scoreboard_pkg;
                          cycle - tile.sent_cycle));
         end
         next_release[slice] = tile.sequence_number + 1;
+        release_order[slice].push_back(tile.sequence_number);
         outstanding[slice][slot] = null;
       end
       releases[slice]++;

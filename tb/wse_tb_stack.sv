@@ -67,7 +67,7 @@ module wse_tb_stack #(
     if (tile.stale) begin
       return 1;
     end
-    if (tile.job != running_job) begin
+    if (tile.job != running_job || cycle < tile.not_before) begin
       return 0;
     end
     if (tile.ignore_credit) begin
@@ -82,6 +82,27 @@ module wse_tb_stack #(
   always @(posedge clk) begin
     if (pacing == null) begin
       pacing = new(bench_seed * 64'd1000003 + 64'(STACK) * 64'd7919 + 64'd17);
+    end
+
+    // Drop the job's unsent tiles at an init grant, which ends the job
+    if (core_reset_acted && crd_init === 1'b1 && crd_valid !== 4'h0) begin
+      wse_tile kept [$];
+      int depth;
+      depth = 0;
+      foreach (stack_queue[STACK][i]) begin
+        if (stack_queue[STACK][i].stale) begin
+          kept.push_back(stack_queue[STACK][i]);
+        end else begin
+          depth++;
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (crd_valid[s] === 1'b1 && crd_slot[4*s +: 4] < SLOTS) begin
+          grant_queue_depth[STACK][s][crd_slot[4*s +: 4]] = depth;
+        end
+      end
+      dropped_at_grant[STACK] += depth;
+      stack_queue[STACK] = kept;
     end
 
     // Take credits
@@ -120,6 +141,8 @@ module wse_tb_stack #(
           gap = pacing.range(1, stack_gap_max);
         end
         current = null;
+      end else if (current.gap_before[beat_index]) begin
+        beat_gap = 1;
       end else if (stack_beat_gap_percent > 0 && pacing.chance(stack_beat_gap_percent)) begin
         beat_gap = pacing.range(1, 3);
       end
