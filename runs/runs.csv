@@ -23,3 +23,5 @@ t14,wse,global route,functional,-82.3,-7911.1,,12010,,,,t11_top_band.rst
 t16,wse,global route,functional,-147.4,-26880.7,,13475,,,,t11_top_band.rst
 t17,wse,placement,functional,-18.5,-90.0,-8.2,,,,75116,t11_top_band.rst
 t17,wse,global route,functional,-66.2,-10177.3,,13101,,,75116,t11_top_band.rst
+t18,wse,placement,functional,-16.6,-75.0,,,,,,t11_top_band.rst
+t18,wse,global route,functional,-82.1,-9044.8,,13009,,,,t11_top_band.rst

@@ -192,3 +192,21 @@ PARTIAL, as an early run must be).
 
 Not checked: detailed routing, hold, the clock tree, the fast corner, and
 timing repair on the global route's wires.
+
+t18: chain ends on reset flops
+------------------------------
+
+t18 is t17 with the top's own chains ending on flops that the synchronous
+resets clear (``SCAN_RESETS``), as the slice's already do, and with the
+slice's routed views after its clock feed nets were renamed. Placement came
+out at -16.6 ps worst and -75.0 ps total, global route at -82.1 ps and
+-9,044.8 ps with 13,009 tracks of overflow, all within the router's reserve.
+The four-state reset check of the placed top, which had found ``scan_out``
+unknown in 18 of 40 bits, now passes:
+
+.. code-block:: text
+
+   reset check: 1408 of 1408 samples known
+   reset check: wse netlist PASS (2.5 s)
+
+The floorplan check passes all twelve items.

@@ -48,6 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_DOMAINS = clk:32:7 reg_clk:39:1
 export SCAN_BLOCKS = u_slice0:0 u_slice1:8 u_slice2:16 u_slice3:24
 export SCAN_EXCLUDE = *_sync.stage1*
+export SCAN_RESETS = clk:rst_n:0 reg_clk:reg_rst_n:0
 
 # Placement
 # Each stack's beats run unbuffered on M7 over its slice, from the strip
