@@ -45,11 +45,11 @@ late changes.
 | slice cells | about 72,000 (ceiling 144,000) | 78,452 after synthesis | run s01 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,508 after synthesis | run t01 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
-| top placed setup slack, slow corner | -37 ps or better | -18.5 ps | run t17 |
+| top placed setup slack, slow corner | -37 ps or better | -16.6 ps | run t18 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s07, sign-off slack |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
 | slice router violations, global route overflow | none | 0, 0 | run s07 |
-| top global route overflow at the switch crossing | none | 13,101 (all within the router's reserve) | run t17, open |
+| top global route overflow at the switch crossing | none | 13,009 (all within the router's reserve) | run t18, open |
 | SLVT share | 35% of cells at most | slice 7.9%, top 18.5% | runs s05, t17 |
 | slice DRC and LVS | no class of error beyond a stock block's | pass (DRC on 92 of 459 windows) | run s07 |
 | static IR drop | slice 1.0%, top 1.5% | not run yet | |
