@@ -54,7 +54,7 @@ First review
        reset.
      - medium
      - The head is the number of the next tile to start, compared directly.
-     - pipeline model; every run starts at tile 0
+     - pipeline model; run ``protocol`` (``first_tile_head``)
    * - DR-06
      - A core reset in mid-tile lost the framing, and the stacks went on
        numbering from 61 while the head restarted at 0.

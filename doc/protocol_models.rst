@@ -273,7 +273,13 @@ state:
 Directed tests
 --------------
 
-Each counterexample is a directed test for the top-level testbench. Give
+Each counterexample is a directed test of the top-level testbench, in its
+run ``+test=protocol``. Where a case's own event (a row read, the start of a
+tile) cannot be seen at the top's ports, the run checks the nearest
+consequence there: ``last_row_gap`` fits the receive latency from
+back-to-back tiles and then predicts each credit exactly, and
+``first_tile_head`` checks the order of the credits and results, since
+nothing at the ports can hold tile 0's start back until tile 1 arrives. Give
 neighbouring tiles different scales and rows, so that a tile computed with
 another tile's words shows in the results.
 

@@ -37,11 +37,11 @@ late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 5f4d5ce, bench `workload` |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 5f4d5ce, bench `burst` |
-| bench runs | all pass | 11 of 11 | 5f4d5ce, `signoff run --only lock,design,bench` |
-| line and branch coverage | 90% | 99.8% and 99.3% | 5f4d5ce, sign-off coverage |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | 5f4d5ce and eaac729, sign-off mutants |
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | ebe54a4, bench `workload` |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | ebe54a4, bench `burst` |
+| bench runs | all pass, 40 s at most together | 12 of 12 in 4.5 s | ebe54a4, `signoff run --only bench` |
+| line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants |
 | slice cells | about 72,000 (ceiling 144,000) | 78,452 after synthesis | run s01 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,508 after synthesis | run t01 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
