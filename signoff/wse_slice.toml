@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["job_cblocks[6]"]
+reason = "C is 1 to 64 and the slice keeps C - 1 in six bits, so bit 6 only tells C = 64 from C = 0, which the top's start check refuses"
