@@ -24,8 +24,10 @@ store (eight SRAMs), the result assembly and the register port.
 The design is **not signed off**. The slice is routed, with GDS and routed
 views, and passes sign-off's timing, layout and deck groups (run s07). The
 top is placed and globally routed, with the switch crossing still short of
-tracks; its clock tree, detailed routing and GDS are open, and neither level
-has had a whole sign-off run yet.
+tracks; its clock tree, detailed routing and GDS are open. The slice's first
+whole sign-off run (s08) failed gate-level simulation, because the top's RTL
+assertions fire from random starts before reset acts, and two items whose
+causes are mended but not yet re-run; the top has had no whole run.
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, the protocol models, constraints by mode,
@@ -52,7 +54,8 @@ late changes.
 | top global route overflow at the switch crossing | none | 13,009 (all within the router's reserve) | run t18, open |
 | SLVT share | 35% of cells at most | slice 7.9%, top 18.5% | runs s05, t17 |
 | slice DRC and LVS | no class of error beyond a stock block's | pass (DRC on 92 of 459 windows) | run s07 |
-| static IR drop | slice 1.0%, top 1.5% | not run yet | |
+| static IR drop | slice 1.0%, top 1.5% | slice passes (estimate: typical-only SRAM view), top not run | run s08 |
+| gate-level runs from random starts | all pass | 0 of 24 at the slice | run s08, open |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
