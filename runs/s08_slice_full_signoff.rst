@@ -37,5 +37,22 @@ Three failures, three causes:
   check. Whether the gate-level runs pass with the assertions held off until
   reset has not been seen yet. It stays open in ``signoff/pending``.
 
-Not read at the time of writing: drc, mutants, goals, levels, faults and
-record, which were still running.
+The rest of the run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR goals        0 of 1 items passed
+           error bench_slice_tile_cycles: this run measured no figure bench_slice_tile_cycles
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for wse_slice: run once with --record, and commit it
+   SIGNOFF FAIL wse_slice (not signed off): 24 passed; failed: bench, gatesim, structure, goals, record
+
+``goals`` failed only because the failed bench printed no figure. ``record``
+needs ``runs/signoff.csv``, which is written with ``--record`` on a run that
+passes. Figures of the run: 129.4 mW, static IR drop 0.70% (limit 1.0%, an
+estimate on the SRAMs' stated 5 mW), worst setup +12.3 ps and hold +8.5 ps,
+clock skew 23.2 ps, no DRC violation (46,257 markers of rules that stock
+blocks also break), coverage 99.7% of lines and 99.5% of branches, mutants
+90% and 90%.
