@@ -54,7 +54,7 @@ late changes.
 | top global route overflow at the switch crossing | none | 13,009 (all within the router's reserve) | run t18, open |
 | SLVT share | 35% of cells at most | slice 7.9%, top 18.5% | runs s05, t17 |
 | slice DRC and LVS | no class of error beyond a stock block's | pass (DRC on 92 of 459 windows) | run s07 |
-| static IR drop | slice 1.0%, top 1.5% | slice passes (estimate: typical-only SRAM view), top not run | run s08 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW), top not run | run s08 |
 | gate-level runs from random starts | all pass | 0 of 24 at the slice | run s08, open |
 
 A run's figures come from the scripts at the commit that added its row to
