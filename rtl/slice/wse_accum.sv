@@ -370,15 +370,38 @@ module wse_accum #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset of 8 cycles has been seen
+  // Flops start random in simulation, so the reset pipeline can give short
+  // pulses before the port's reset arrives, while other units stay random.
+  logic [3:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 4'd0;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the read to write bound
   for (genvar stage = OPERAND_STAGE; stage <= ROUND_STAGE; stage++) begin : g_hazard
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       (stage_valid[MAGNITUDE_STAGE] && !stage_first[MAGNITUDE_STAGE] && stage_valid[stage] && !stage_last[stage])
       |-> (stage_row[stage] != stage_row[MAGNITUDE_STAGE]));
   end
 
   // Check the pass number
-  assert property (@(posedge clk) disable iff (!rst_n) row_valid |-> (int'(row_pass) < PASSES));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) row_valid |-> (int'(row_pass) < PASSES));
+
+`endif
 
   // Send the sums of last tiles
   always_ff @(posedge clk) begin

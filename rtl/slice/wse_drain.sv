@@ -177,26 +177,48 @@ module wse_drain #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset of 8 cycles has been seen
+  // Flops start random in simulation, so the reset pipeline can give short
+  // pulses before the port's reset arrives, while other units stay random.
+  logic [3:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 4'd0;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
   property result_has_room;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       result_valid |-> reserved[write_buffer];
   endproperty
 
   assert property (result_has_room);
 
   property rows_in_order;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       result_valid |-> result_row == write_row;
   endproperty
 
   assert property (rows_in_order);
 
   property credits_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       credits <= 4'(RES_CREDITS);
   endproperty
 
   assert property (credits_in_range);
+`endif
 
 endmodule

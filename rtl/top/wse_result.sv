@@ -131,9 +131,6 @@ module wse_result (
         res_credit[s] <= pending[s] != 4'd0;
       end
     end
-
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_last[s] |-> (res_valid[s] && write_lane[s] == 2'd3));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid[s] |-> !line_full[s][write_line[s]]);
   end
 
   // Output register
@@ -198,5 +195,33 @@ module wse_result (
 
   // Empty when no slice holds a beat and nothing waits at the port
   assign empty = (line_full == '0) & (write_lane == '0) & !m_axis_res_tvalid;
+
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset of 8 cycles has been seen
+  // Flops start random in simulation, so the reset pipeline can give short
+  // pulses before the port's reset arrives, while other units stay random.
+  logic [3:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 4'd0;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A packet ends on a full line, and no line is written twice
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_last[s] |-> (res_valid[s] && write_lane[s] == 2'd3));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) res_valid[s] |-> !line_full[s][write_line[s]]);
+  end
+`endif
 
 endmodule

@@ -352,11 +352,33 @@ module wse_rx #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset of 8 cycles has been seen
+  // Flops start random in simulation, so the reset pipeline can give short
+  // pulses before the port's reset arrives, while other units stay random.
+  logic [3:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 4'd0;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The ready accounting never lets the FIFO overflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) strip_valid |-> (count < 3'd4 || pop));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) strip_valid |-> (count < 3'd4 || pop));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pop |-> head_valid);
 
   // A grant finds its beat 0 at the head
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> forward_start);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) grant |-> forward_start);
+`endif
 
 endmodule

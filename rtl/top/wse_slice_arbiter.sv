@@ -51,8 +51,30 @@ module wse_slice_arbiter (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset of 8 cycles has been seen
+  // Flops start random in simulation, so the reset pipeline can give short
+  // pulses before the port's reset arrives, while other units stay random.
+  logic [3:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 4'd0;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Only the owner sends or cuts, and a stack never asks twice
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((send | cut) & ~owner) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (request_set & request) == 4'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) ((send | cut) & ~owner) == 4'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (request_set & request) == 4'd0);
+`endif
 
 endmodule
