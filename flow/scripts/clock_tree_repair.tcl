@@ -1,8 +1,8 @@
-# Slice clock tree completion
+# Clock tree completion
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock_pin_name $::env(SLICE_SRAM_CLOCK_PIN)
+set clock_pin_name $::env(SRAM_CLOCK_PIN)
 
 # Find the flop that drives a net, through inverters and buffers
 proc driving_flop {net} {
@@ -64,7 +64,7 @@ proc mean {values} {
 set srams {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm $clock_pin_name]
-  if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL"} {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER) || $clock_pin eq "NULL"} {
     continue
   }
   set flops [dict create]
@@ -89,7 +89,7 @@ proc report_sram_leads {srams clock_pin_name} {
     set fast [mean [lmap flop $flops {get_property [pin_of [$flop findITerm CLK]] arrival_min_rise}]]
     set slow_lead [expr {$slow - [get_property $sram_pin arrival_max_rise]}]
     set fast_lead [expr {$fast - [get_property $sram_pin arrival_min_rise]}]
-    puts [format "slice clock tree: %s leads its %d input flops by %.1f ps slow, %.1f ps fast, pin slew %.1f ps slow" \
+    puts [format "clock tree: %s leads its %d input flops by %.1f ps slow, %.1f ps fast, pin slew %.1f ps slow" \
       [$inst getName] [llength $flops] $slow_lead $fast_lead [get_property $sram_pin slew_max]]
   }
 }
@@ -144,18 +144,18 @@ proc join_tap {buffer feed feed_net net x y fed} {
 }
 
 # Hang each SRAM's clock on the tree net that gives the lead nearest
-# SLICE_SRAM_CLOCK_LEAD at the fast corner, where the SRAM's hold is at
+# SRAM_CLOCK_LEAD at the fast corner, where the SRAM's hold is at
 # risk. A strong buffer beside the SRAM drives its 25 fF clock pin. Only
-# inner nets of the tree that pass within SLICE_SRAM_CLOCK_REACH of the pin
+# inner nets of the tree that pass within SRAM_CLOCK_REACH of the pin
 # are tried, one SRAM each, so that no flop's leaf is loaded. A net farther
-# than SLICE_SRAM_CLOCK_FEED feeds the buffer through a small one at its
+# than SRAM_CLOCK_FEED feeds the buffer through a small one at its
 # pin, so that the long wire loads neither the tree nor the SRAM's buffer.
-set lead $::env(SLICE_SRAM_CLOCK_LEAD)
-set reach [expr {$::env(SLICE_SRAM_CLOCK_REACH) * $dbu}]
-set feed_reach [expr {$::env(SLICE_SRAM_CLOCK_FEED) * $dbu}]
-set buffer_master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
-set feed_master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_FEED_BUFFER)]
-set candidates [tree_nets [[$block findBTerm $::env(SLICE_CLOCK_PORT)] getNet]]
+set lead $::env(SRAM_CLOCK_LEAD)
+set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+set feed_reach [expr {$::env(SRAM_CLOCK_FEED) * $dbu}]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set feed_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_FEED_BUFFER)]
+set candidates [tree_nets [[$block findBTerm $::env(CLOCK_TREE_PORT)] getNet]]
 set used [dict create]
 set index 0
 foreach entry $srams {
@@ -199,7 +199,7 @@ foreach entry $srams {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 30 "no clock net passes within [expr {4 * $::env(SLICE_SRAM_CLOCK_REACH)}] um of [$inst getName]"
+    utl::error FLW 30 "no clock net passes within [expr {4 * $::env(SRAM_CLOCK_REACH)}] um of [$inst getName]"
   }
   lassign $best trial_lead net x y fed
   join_tap $buffer $feed $feed_net $net $x $y $fed
@@ -214,7 +214,7 @@ foreach entry $srams {
   foreach object $kept {
     $object setDoNotTouch 1
   }
-  puts [format "slice clock tree: %s hangs on %s%s, %.1f ps ahead at the fast corner" \
+  puts [format "clock tree: %s hangs on %s%s, %.1f ps ahead at the fast corner" \
     [$inst getName] [$net getName] [expr {$fed ? " through a feed buffer" : ""}] $trial_lead]
   incr index
 }
@@ -224,7 +224,7 @@ report_sram_leads $srams $clock_pin_name
 # Read the constraints again on the built tree, so that every port delay
 # counts from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $::env(SLICE_TIMING_SDC)
+read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # Drop the setup check from scan_en for the rest of the flow. Sign-off's
@@ -252,7 +252,7 @@ foreach pin [all_registers -clock_pins] {
     set slowest $slew
   }
 }
-puts [format "slice clock tree: slowest register clock pin slew %.1f ps" $slowest]
+puts [format "clock tree: slowest register clock pin slew %.1f ps" $slowest]
 
 # Report the spread of the flops' clock arrivals, late at the slow corner
 # and early at the fast one, without the clock gates and SRAMs
@@ -264,13 +264,24 @@ foreach side {max min} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  puts [format "slice clock tree: %d flops clocked from %.1f to %.1f ps (%s)" [llength $arrivals] \
+  puts [format "clock tree: %d flops clocked from %.1f to %.1f ps (%s)" [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] [expr {$side eq "max" ? "late, slow" : "early, fast"}]]
 }
+# Report the clock pins of hardened blocks, whose own insertion delay the
+# tree has balanced against the flops
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(SRAM_MASTER)} {
+    continue
+  }
+  set pin [pin_of [$inst findITerm $::env(CLOCK_TREE_PORT)]]
+  puts [format "clock tree: block %s clock pin at %.1f ps (late, slow), %.1f ps (early, fast)" \
+    [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
 foreach corner $::env(CORNERS) {
-  puts "slice clock tree: setup at the $corner corner"
+  puts "clock tree: setup at the $corner corner"
   report_check_types -max_delay -scenes $corner
-  puts "slice clock tree: hold at the $corner corner"
+  puts "clock tree: hold at the $corner corner"
   report_check_types -min_delay -scenes $corner
 }
 report_tns

@@ -57,24 +57,25 @@ export SKIP_REPORT_METRICS = 0
 # Clock tree
 # Build the tree from SLVT buffers with a bounded skew and a sink slew well
 # inside sign-off's 60 ps at the typical corner.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_setup.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_setup.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
 export CTS_SKEW_LIMIT = 25
 export CTS_SINK_SLEW_LIMIT = 60
 export CLOCK_TREE_LIMITS_TCL ?= $(PROJECT_DIR)/tools/hooks/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_cts_repair.tcl
-export SLICE_TIMING_SDC = $(SLICE_SDC)
-export SLICE_CLOCK_PORT = clk
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
+export CLOCK_TREE_SDC = $(SLICE_SDC)
+export CLOCK_TREE_PORT = clk
 
 # Clock each SRAM 40 ps ahead of its input flops at the fast corner, which
 # covers its 50 ps hold there
-export SLICE_SRAM_CLOCK_PIN = clk
-export SLICE_SRAM_CLOCK_LEAD = 40
-export SLICE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-export SLICE_SRAM_CLOCK_REACH = 30
-export SLICE_SRAM_CLOCK_FEED = 10
-export SLICE_SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
+export SRAM_MASTER = fakeram_256x128
+export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_REACH = 30
+export SRAM_CLOCK_FEED = 10
+export SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # Global route
 # Keep the router to the tracks that the floorplan made, so that every third
@@ -82,4 +83,4 @@ export SLICE_SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GLOBAL_ROUTE_TRACKS_TCL ?= $(PROJECT_DIR)/tools/hooks/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
