@@ -39,3 +39,9 @@ foreach inst [$block getInsts] {
 }
 set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets $nets]
 puts "long nets: [llength $nets] nets on $::env(LONG_NET_LAYERS)"
+
+# Keep the repairs from buffering them. A buffer can stand only beside the
+# slice, so each buffered net left its run and went down a channel, where
+# 2,000 of them shorted on M7 in detailed routing (run t24).
+set_dont_touch [get_nets $nets]
+puts "long nets: [llength $nets] nets kept from repair"
