@@ -1,9 +1,9 @@
 # Layers of long nets
 
 # Drive each output of a cell that LONG_NETS names through a strong buffer
-# beside it, in the cell's placement region, and put the buffer's net, and
-# the net behind a single inverter or buffer on it, on the layers of
-# LONG_NET_LAYERS. The layout tool's repairs and estimates keep to them, so
+# beside it, in the cell's placement region, put the buffer's wire on the
+# layers of LONG_NET_LAYERS, and keep an inverter or buffer at its far end in
+# the region of that cell's loads. The layout tool's repairs and estimates keep to them, so
 # a run that the plan leaves unbuffered over a slice is timed and repaired
 # as the M7 wire it will be.
 set block [ord::get_db_block]
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 set wires {}
-set nets {}
+set ends 0
 set master [[ord::get_db] findMaster $::env(LONG_NET_DRIVER)]
 foreach inst $drivers {
   foreach iterm [$inst getITerms] {
@@ -42,21 +42,33 @@ foreach inst $drivers {
       [$inst getRegion] addInst $buffer
     }
     lappend wires [$wire getName]
-    lappend nets [$wire getName]
+
+    # Keep an inverter or buffer at the far end in the region of its loads
     foreach load [$wire getITerms] {
-      set load_master [[$load getInst] getMaster]
-      if {[$load isInputSignal] && [regexp {^(INV|BUF)} [$load_master getName]]} {
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [[$output getNet] getName]
+      set cell [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+        continue
+      }
+      set regions {}
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach far [[$output getNet] getITerms] {
+            if {[$far isInputSignal]} {
+              lappend regions [[$far getInst] getRegion]
+            }
           }
         }
+      }
+      set regions [lsort -unique $regions]
+      if {[llength $regions] == 1 && [lindex $regions 0] ne "NULL" && [$cell getRegion] eq "NULL"} {
+        [lindex $regions 0] addInst $cell
+        incr ends
       }
     }
   }
 }
-set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets $nets]
-puts "long nets: [llength $wires] drivers of $::env(LONG_NET_DRIVER), [llength $nets] nets on $::env(LONG_NET_LAYERS)"
+set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets $wires]
+puts "long nets: [llength $wires] wires on $::env(LONG_NET_LAYERS) from $::env(LONG_NET_DRIVER), $ends far ends in their loads' regions"
 
 # Keep the repairs from buffering the long wires. A buffer can stand only
 # beside the slice, so each buffered wire left its run and went down a
