@@ -26,3 +26,4 @@ t17,wse,global route,functional,-66.2,-10177.3,,13101,,,75116,t11_top_band.rst
 t18,wse,placement,functional,-16.6,-75.0,,,,,,t11_top_band.rst
 t18,wse,global route,functional,-82.1,-9044.8,,13009,,,,t11_top_band.rst
 s08,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,26650,91142,s08_slice_full_signoff.rst
+s09,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,26650,91142,s09_slice_signoff_again.rst
