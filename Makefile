@@ -43,7 +43,7 @@ define orfs
 	  $(2)
 endef
 
-.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top route-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
+.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top crossing-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
 
 flow:
 	$(MAKE) synth-slice
@@ -55,7 +55,10 @@ flow:
 	$(MAKE) final-slice
 	$(MAKE) synth-top
 	$(MAKE) place-top
-	$(MAKE) final-wse
+	$(MAKE) cts-top
+	$(MAKE) route-top
+	$(MAKE) finish-top
+	$(MAKE) final-top
 
 # Slice
 $(SLICE_FILES): FORCE
@@ -91,7 +94,9 @@ FINAL_STAGE ?= 3_place
 final-%:
 	mkdir -p $(BUILD)/$*/final
 	DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(FINAL_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/final/$*.def \
-	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
+	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(if $(filter 5% 6%,$(FINAL_STAGE)),SPEF_OUTPUT=$(BUILD)/$*/final/$*.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules) \
+	  $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
 	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*_synth.v
 	grep "def:" $(BUILD)/$*/final/def.log
 
@@ -134,7 +139,7 @@ congestion-top:
 
 # Global route of the placed top, its crossing count and its timing on the
 # routed wires, saved as 3_grt
-route-top:
+crossing-top:
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=3_grt,$(TOP_SDC))
 
 vt-slice:
@@ -173,4 +178,5 @@ include flow/checks/checks.mk
 include tb/bench.mk
 include model/murphi/model.mk
 -include flow/wse_slice/backend.mk
+-include flow/wse/backend.mk
 include ci.mk

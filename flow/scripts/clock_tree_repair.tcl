@@ -221,6 +221,39 @@ foreach entry $srams {
 estimate_parasitics -placement
 report_sram_leads $srams $clock_pin_name
 
+# Put each clock buffer whose loads all lie in one placement region into that
+# region, from the leaves up. The placer keeps other cells out of a region,
+# so the leaf buffers of the top's receive FIFOs stood outside theirs and
+# drove long wires, with clock pin slews up to 150 ps at the slow corner
+# (run t24). Detailed placement then moves them inside.
+set joined 0
+for {set level 0} {$level < 4} {incr level} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[$inst getRegion] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]] \
+      || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set regions {}
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend regions [[$load getInst] getRegion]
+      }
+    }
+    set regions [lsort -unique $regions]
+    if {[llength $regions] == 1 && [lindex $regions 0] ne "NULL"} {
+      [lindex $regions 0] addInst $inst
+      incr count
+    }
+  }
+  incr joined $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "clock tree: $joined clock buffers join the region of their loads"
+
 # Read the constraints again on the built tree, so that every port delay
 # counts from the registers' mean clock arrival
 set ::clock_tree_built 1

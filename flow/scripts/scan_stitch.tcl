@@ -54,6 +54,15 @@ proc scan_input_net {port} {
 
 # Hang a scan output port on a net, behind any port buffer the flow added,
 # and take the port off the tie cell that held it low
+# Connect a pin to a net, also one that is kept from repair, since a chain
+# may pass through a register whose output is such a net
+proc connect_kept {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 proc connect_scan_output {block port net} {
   set port_net [$port getNet]
   set target ""
@@ -90,7 +99,7 @@ proc connect_scan_output {block port net} {
     break
   }
   if {$target ne ""} {
-    $target connect $net
+    connect_kept $target $net
     return
   }
 
@@ -102,7 +111,7 @@ proc connect_scan_output {block port net} {
   }
   set name [string map {[ _ ] {}} [$port getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_buffer"]
-  [$buffer findITerm A] connect $net
+  connect_kept [$buffer findITerm A] $net
   [$buffer findITerm Y] connect [$port getNet]
   set box [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -313,7 +322,7 @@ foreach domain $::env(SCAN_DOMAINS) {
       if {[$si getNet] ne "NULL"} {
         $si disconnect
       }
-      $si connect $previous
+      connect_kept $si $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[$inst getName]__scan"]

@@ -12,7 +12,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
 # Route and save the stage
 set reports $::env(REPORTS_DIR)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/3_grt_congestion.rpt \
-  -guide_file $reports/3_grt.guide -allow_congestion
+  -guide_file $reports/3_grt.guide
 write_db $::env(RESULTS_DIR)/3_grt.odb
 write_sdc $::env(RESULTS_DIR)/3_grt.sdc
 puts "global route: wrote 3_grt.odb"

@@ -119,6 +119,62 @@ for {set stack 0} {$stack < 4} {incr stack} {
   add_input_cone $block [$block findRegion receive_$stack] 4
 }
 
+# Add the switch's input multiplexers to its region: every unnamed cell
+# whose loads all lie in the region, a few levels deep. Left out, they sat
+# along the region's upper edge, and the 2,048 wires from them into the
+# input registers overflowed the vertical tracks there (runs t14 to t18).
+proc add_output_cone {block region levels} {
+  set added 0
+  for {set level 0} {$level < $levels} {incr level} {
+    set members [dict create]
+    foreach inst [$region getRegionInsts] {
+      dict set members [$inst getId] 1
+    }
+    set candidates [dict create]
+    foreach inst [$region getRegionInsts] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          set cell [$driver getInst]
+          if {[$driver isOutputSignal] && [string first . [$cell getName]] < 0 && [$cell getRegion] eq "NULL"} {
+            dict set candidates [$cell getId] $cell
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {id cell} $candidates {
+      set inside 1
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getId]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        $region addInst $cell
+        incr count
+      }
+    }
+    incr added $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "top regions: [$region getName] takes $added cells in front of it"
+}
+
+add_output_cone $block [$block findRegion switch] $::env(SWITCH_INPUT_LEVELS)
+
 # Keep each activation SRAM's read register and its clock gate in the
 # channel on the SRAM's pin side, since the SRAM output goes straight into it
 set channel [expr {round($::env(TOP_SRAM_CHANNEL) * $dbu)}]

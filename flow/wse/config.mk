@@ -13,6 +13,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/wse_slice.lef
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/wse_slice.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_VIEWS)/wse_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_VIEWS)/wse_slice_fast.lib
 
@@ -21,7 +22,7 @@ include $(FLOW_DIR)/wse_slice/outline.mk
 export SLICE_GAP = 12.000
 export SLICE_END_GAP = 6.000
 export SOUTH_STRIP = 10.240
-export BAND_HEIGHT ?= 117.000
+export BAND_HEIGHT ?= 142.200
 export TOP_WIDTH := $(shell echo "4 * $(SLICE_WIDTH) + 3 * $(SLICE_GAP) + 2 * $(SLICE_END_GAP)" | bc)
 export TOP_HEIGHT := $(shell echo "x = $(SOUTH_STRIP) + $(SLICE_HEIGHT) + $(BAND_HEIGHT); scale = 0; (x / 0.27 + 1) * 0.27" | bc -l)
 export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -30,7 +31,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export RECEIVE_REGION = 80 30
-export SWITCH_REGION = 100 35
+export SWITCH_REGION = 160 50
+export SWITCH_INPUT_LEVELS ?= 2
 export TOP_SRAM_CHANNEL = 10.0
 export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/top_channels.tcl
 export CHANNEL_KEEPOUT = 40.0
@@ -56,7 +58,40 @@ export SCAN_RESETS = clk:rst_n:0 reg_clk:reg_rst_n:0
 export PRE_GLOBAL_PLACE_TCL = $(LONG_NETS_TCL)
 export LONG_NETS = g_rx*u_rx.strip_data*
 export LONG_NET_LAYERS = M7
+export LONG_NET_DRIVER = BUFx12f_ASAP7_75t_R
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_finish.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The slices' clock pins stay on the tree, which balances them against the
+# insertion delay of the slice's timing view. The SRAMs come off it and hang
+# on the tree afterwards, ahead of their input flops.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
+export CTS_SKEW_LIMIT = 25
+export CTS_SINK_SLEW_LIMIT = 60
+export CLOCK_TREE_LIMITS_TCL ?= $(PROJECT_DIR)/tools/hooks/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
+export CLOCK_TREE_SDC = $(TOP_SDC)
+export CLOCK_TREE_PORT = clk
+export SRAM_MASTER = fakeram_256x128
+export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_REACH = 30
+export SRAM_CLOCK_FEED = 10
+export SRAM_CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
+
+# Global route
+# The overflow that remains at the switch crossing and in the south strip
+# lies within the router's reserve on every edge, so the route goes on to
+# detailed routing, which judges it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_TRACKS_TCL ?= $(PROJECT_DIR)/tools/hooks/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
