@@ -1,11 +1,12 @@
 Netlist checks
 ==============
 
-Four checks of the project's own stand beside the testbench and sign-off.
+Five checks of the project's own stand beside the testbench and sign-off.
 The equivalence check proves each level's netlist equal to its RTL, the reset
 check simulates both levels from an unknown start through reset, the scan
-shift check pushes a pattern through every chain of a stitched netlist, and
-the threshold check counts SLVT cells. Each one runs from ``make``, writes
+shift check pushes a pattern through every chain of a stitched netlist, the
+threshold check counts SLVT cells, and flat timing times both levels'
+routed netlists together. Each one runs from ``make``, writes
 into ``build/checks/``, and fails unless it prints its own pass line. The
 commands behind the targets are in ``tools/``.
 
@@ -30,6 +31,9 @@ commands behind the targets are in ``tools/``.
    * - ``slvt-check``
      - SLVT at most 35% of cells
      - ``SLVT_DESIGNS`` (netlists or DEF files)
+   * - ``flat-timing``
+     - setup and hold across the levels, slow and fast corners, both modes
+     - the final netlists and SPEF files in ``build/*/final/``
 
 The netlist variables default to the synthesized netlists in
 ``build/wse_slice/synth/`` and ``build/wse/synth/``. Point them at the last
@@ -248,3 +252,21 @@ give the same counts.
      - 33.3%
      - 66.7%
      - fails
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, the top through the slice's timing
+views. ``make flat-timing`` reads the top's routed netlist and the slice's
+routed netlist together, so that each slice copy is timed through its own
+cells, with the top's extracted wires and the slice's extracted wires read
+once for every copy (``read_spef -path``). It runs the layout tool four
+times, at the slow corner (SS) and the fast corner (FF) in the functional
+and the shift mode, with the top's constraints as sign-off reads them in
+that mode and the clocks propagated. Each run writes the worst paths to
+``build/flat/`` and prints its worst setup and hold slack, and the target
+fails on any negative slack or on a run that prints no result.
+
+The SPEF files come from the layout tool's extraction of the last routed
+stage (``make final-wse_slice`` and ``make final-wse`` write them beside the
+DEF), with the platform's one set of extraction rules for both corners.
