@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff model-install route-check-slice
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff checks model-install route-check-slice route-check-top
 
 # Run every landing's checks, stopping at the first failure
 ci:
@@ -24,7 +24,7 @@ ci-function:
 	$(SIGNOFF) run signoff/wse.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse
 	$(SIGNOFF) run signoff/wse_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/wse_slice
 
-# Build the slice through routing and the top through global route
+# Build both levels through detailed routing and fill
 ci-flow:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory place-slice
@@ -36,8 +36,12 @@ ci-flow:
 	$(MAKE) --no-print-directory final-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory crossing-top
+	$(MAKE) --no-print-directory cts-top
 	$(MAKE) --no-print-directory route-top
-	$(MAKE) --no-print-directory final-wse
+	$(MAKE) --no-print-directory finish-top
+	$(MAKE) --no-print-directory route-check-top
+	$(MAKE) --no-print-directory final-top
 
 # Hold each placed level's constraints to the limits
 ci-early:
@@ -50,6 +54,9 @@ ci-floorplan: floorplan-check-slice floorplan-check-top
 route-check-slice:
 	python3 flow/checks/route_check.py wse_slice $(BUILD)/wse_slice/logs/asap7/wse_slice/base signoff/pending
 
+route-check-top:
+	python3 flow/checks/route_check.py wse $(BUILD)/wse/logs/asap7/wse/base signoff/pending
+
 # Prove the netlists of the last stage that the flow reached
 ci-equivalence:
 	$(MAKE) --no-print-directory eqcheck-slice SLICE_NETLIST=$(BUILD)/wse_slice/final/wse_slice.v
@@ -61,10 +68,29 @@ model: model-install
 model-install:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
-# Rebuild every level and run the sign-off command and the own checks
+# Rebuild every level and run the sign-off command and the own checks,
+# going on past a failure so that every result is seen
 signoff:
 	$(MAKE) --no-print-directory flow
-	$(SIGNOFF) run signoff/wse_slice.toml
-	$(SIGNOFF) run signoff/wse.toml
-	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse_slice || status=1; \
+	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layouts
+SIGNOFF_JOBS ?= 4
+FINAL_SLICE_NETLIST = $(BUILD)/wse_slice/final/wse_slice.v
+FINAL_TOP_NETLIST = $(BUILD)/wse/final/wse.v
+
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory scan-check-slice scan-check-top \
+	  SLICE_NETLIST=$(FINAL_SLICE_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-check-netlist \
+	  SLICE_NETLIST=$(FINAL_SLICE_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory slvt-check \
+	  SLVT_DESIGNS="$(BUILD)/wse_slice/final/wse_slice.def $(BUILD)/wse/final/wse.def" || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top || status=1; \
+	exit $$status
