@@ -95,3 +95,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export GLOBAL_ROUTE_TRACKS_TCL ?= $(PROJECT_DIR)/tools/hooks/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = 10
