@@ -19,13 +19,18 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Time a stage with a clock tree on its propagated clock, and a routed stage
-# on extracted wires
+# on extracted wires. The extraction reaches the timer only through a SPEF
+# file: without it the routed views had no wire delays, and gave the clock's
+# insertion delay as 188 ps at the slow corner where flat timing reads
+# 276 ps (run t31).
 set stage_number [string index $stage 0]
 if {$stage_number >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {$stage_number >= 5} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/wse_slice_$corner.spef
+  read_spef $results/wse_slice_$corner.spef
 } else {
   estimate_parasitics -placement
 }
