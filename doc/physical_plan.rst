@@ -170,11 +170,11 @@ Die
    * - slices
      - 267.84 um, at x = 6.0, 186.912, 367.824 and 548.736 um
    * - band
-     - 117.2 um, from 278.08 um to the die's top
+     - 142.2 um, from 278.08 um to the die's top
    * - height
-     - 395.28 um, a whole number of rows
+     - 420.39 um, a whole number of rows
    * - area
-     - 286,044 um2
+     - 304,214 um2
 
 The slices stand in a row on the south strip, 12 um apart, with 6 um at the
 west and east ends, all in R0. Their x positions are multiples of the M5
@@ -207,9 +207,10 @@ Placement regions keep the units where the data flow wants them.
      - stack p's receive FIFO, its read selects and head registers, and the
        unnamed gates of its read multiplexer
    * - ``switch``
-     - 100 x 35 um at the foot of the band, centred over the channel between
+     - 160 x 50 um at the foot of the band, centred over the channel between
        slices 1 and 2
-     - the switch and the credit manager
+     - the switch and the credit manager, and the unnamed gates of the
+       switch's input multiplexers
    * - ``sram_k``
      - the 10 um channel on SRAM k's pin side
      - SRAM k's read register and its clock gate
@@ -222,7 +223,12 @@ Synthesis leaves a FIFO's read multiplexer without the FIFO's name, so the
 region also takes every unnamed cell whose inputs all come from the region,
 up to four levels deep (about 1,580 cells a stack). Placed on their own,
 these gates sat above the switch, and its 2,048 input wires ran down
-through the band's vertical tracks into it (run t13).
+through the band's vertical tracks into it (run t13). In the same way the
+switch's region takes every unnamed cell whose loads all lie in it, two
+levels deep (4,265 cells). These are the 4:1 multiplexers in front of the
+switch's input registers. Left outside, they lined the region's upper edge
+and the 2,048 wires from them into the registers overflowed the vertical
+tracks there (run t19).
 
 The top 40 um of each channel between slices has no rows
 (``CHANNEL_KEEPOUT``), so no cell is placed there. Repair puts the buffers
@@ -284,27 +290,19 @@ which took its height from the upright SRAMs alone, because the crossing
 and not the SRAMs now sets it. The 1,395 free M6 tracks over each slice are
 not counted, and stay as margin.
 
-Global route of run t17 leaves 13,101 tracks of overflow, all of it inside
-the router's 25% reserve. No gcell edge lacks free tracks, and 0.8% of the
-die is above what detailed routing can fill. Most of what remains is
-vertical just above the switch's region and horizontal in the foot of the
-band beside it.
+The band was raised again to 142.2 um when the switch's region took its
+input multiplexers (run t19), and global route of the placed top then left
+2,629 tracks of overflow, all within the router's 25% reserve, with 0.1%
+of the die beyond what detailed routing can fill (run t20).
 
-.. list-table::
-   :header-rows: 1
-
-   * - guides across a side of the switch (run t17)
-     - west (311.9 um)
-     - east (411.8 um)
-   * - M4, band (2,441 tracks)
-     - 1,699
-     - 2,001
-   * - M6, band (about 1,538 tracks)
-     - 1,030
-     - 1,258
-   * - M6 over the slices (1,395 free tracks)
-     - 252
-     - 208
+The strip-to-FIFO wires must stay whole over their slice. Each strip
+register drives its wire through a BUFx12f beside it in the strip, the
+wire is kept from repair (``set_dont_touch``), and the inverter at its far
+end joins the receive region of its loads. Without these, repair buffered
+the wires and the buffers, which can stand only beside a slice, took them
+down the 12 um channels, where detailed routing left more than 100,000 M7
+shorts (runs t24 and t28). With them the top routes with no router
+violation (run t29).
 
 Power grid
 ----------
@@ -442,14 +440,26 @@ hold margin.
 Top tree
 ~~~~~~~~
 
-The top has ideal clocks so far. Its tree is to be built as follows.
-``clk`` enters at the north edge's centre. The top's tree drives
-the band's flops, the south strip's flops through the channels between the
-slices, the eight top SRAMs and the four slices' clock pins, which are
-balanced against the insertion delay in the slice's timing view (259 ps
-at the slow corner, 173 ps at the fast one). ``reg_clk`` drives only the
-register side of ``wse_regs``. The top's SRAMs are to be clocked about
-40 ps ahead of their input flops in the same way as the slice's.
+``clk`` enters at the north edge's centre. The top's tree drives the band's
+flops, the south strip's flops through the channels between the slices,
+and the four slices' clock pins. The tree builder balances each slice's pin
+against the insertion delay in the slice's timing view (188 to 201 ps at
+the slow corner), so that the slices' flops and the top's flops are clocked
+together. The eight top SRAMs come off the tree before it is built and hang
+on it afterwards about 40 ps ahead of their input flops, by the same script
+as the slice's. ``reg_clk`` drives only the register side of ``wse_regs``.
+
+The placement regions keep other cells out, so the tree's leaf buffers of
+the receive FIFOs and the switch first stood outside their regions, and
+their wires gave clock pin slews up to 150 ps at the slow corner (run t24).
+After the tree is built, each clock buffer whose loads all lie in one
+region joins that region (about 850 buffers), and detailed placement moves
+it inside.
+
+The latency is high, about 550 ps to the latest flops at the slow corner,
+because the south strip's flops lie about 700 um of wire from ``clk`` and
+the slices add their own 200 ps inside. The slices' clock pins arrive at
+about 325 ps.
 
 Routed slice
 ------------

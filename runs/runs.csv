@@ -27,3 +27,24 @@ t18,wse,placement,functional,-16.6,-75.0,,,,,,t11_top_band.rst
 t18,wse,global route,functional,-82.1,-9044.8,,13009,,,,t11_top_band.rst
 s08,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,26650,91142,s08_slice_full_signoff.rst
 s09,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,26650,91142,s09_slice_signoff_again.rst
+t19,wse,placement,functional,21.4,0.0,,,,,,t19_top_switch_region.rst
+t19,wse,global route,functional,-103.0,-28913.2,,7304,,,,t19_top_switch_region.rst
+t19,wse,clock tree,functional,-124.5,-7090.4,3.5,,,,,t19_top_switch_region.rst
+t20,wse,synthesis,estimate,,,,,,123827,41632,t19_top_switch_region.rst
+t20,wse,placement,functional,24.2,0.0,,,,,,t19_top_switch_region.rst
+t20,wse,global route,functional,-97.4,-6027.2,,2629,,,,t19_top_switch_region.rst
+t20,wse,clock tree,functional,-42.5,-550.8,3.4,,,,,t19_top_switch_region.rst
+t22,wse,global route,functional,-210.3,-99387.8,,2309,,,,t19_top_switch_region.rst
+t23,wse,global route,functional,,,,21005,,,,t19_top_switch_region.rst
+t24,wse,detailed route,functional,,,,7300,264742,,,t19_top_switch_region.rst
+t26,wse,clock tree,functional,-70.7,-11208.5,5.2,,,,,t19_top_switch_region.rst
+t28,wse,placement,functional,21.4,0.0,,230,,,,t19_top_switch_region.rst
+t28,wse,detailed route,functional,,,,4257,244126,,,t19_top_switch_region.rst
+t29,wse,placement,functional,-11.4,-34.8,,7874,,,,t19_top_switch_region.rst
+t29,wse,clock tree,functional,-94.1,-10793.1,4.4,,,,,t19_top_switch_region.rst
+t29,wse,routed,functional,-72.6,,-7.1,5733,0,208058,,t19_top_switch_region.rst
+t31,wse,routed,functional,-27.7,-199.9,10.0,5733,0,,,t19_top_switch_region.rst
+t32,wse,synthesis,estimate,,,,,,,41494,t19_top_switch_region.rst
+t32,wse,placement,functional,-135.8,-3613.8,,10323,,,,t19_top_switch_region.rst
+t32,wse,clock tree,functional,-70.7,-5859.9,6.9,,,,,t19_top_switch_region.rst
+t32,wse,routed,functional,2.0,0.0,10.1,8108,0,208107,99095,t19_top_switch_region.rst

@@ -48,6 +48,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "csr_addr is a byte address of 32-bit registers, and the interface specification has bits 1 and 0 ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no writable register field lies above bit 23 (the widest is the 24-bit clear mask of ERR_TILE), so write data bits 31 to 24 are ignored"
+
 # Resets: each pin enters only the two-flop reset synchronizer of its own domain.
 [[crossing]]
 scheme = "reset"
