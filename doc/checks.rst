@@ -32,7 +32,8 @@ commands behind the targets are in ``tools/``.
      - SLVT at most 35% of cells
      - ``SLVT_DESIGNS`` (netlists or DEF files)
    * - ``flat-timing``
-     - setup and hold across the levels, slow and fast corners, both modes
+     - setup and hold between registers across the levels, slow and fast
+       corners, both modes
      - the final netlists and SPEF files in ``build/*/final/``
 
 The netlist variables default to the synthesized netlists in
@@ -263,10 +264,20 @@ cells, with the top's extracted wires and the slice's extracted wires read
 once for every copy (``read_spef -path``). It runs the layout tool four
 times, at the slow corner (SS) and the fast corner (FF) in the functional
 and the shift mode, with the top's constraints as sign-off reads them in
-that mode and the clocks propagated. Each run writes the worst paths to
-``build/flat/`` and prints its worst setup and hold slack, and the target
-fails on any negative slack or on a run that prints no result.
+that mode and the clocks propagated.
 
-The SPEF files come from the layout tool's extraction of the last routed
-stage (``make final-wse_slice`` and ``make final-wse`` write them beside the
-DEF), with the platform's one set of extraction rules for both corners.
+It judges the paths between registers, SRAMs included, which is what
+neither level's own run sees whole, and fails on any negative setup or
+hold slack there or on a run that times no such path. The paths at the
+top's ports are reported beside them but not judged: their budgets count
+from the mean clock arrival of the registers, which here includes the
+slices' own registers (about 644 ps at the slow corner in run t32, against
+about 575 ps for the top's), while the top's sign-off counts from the top's
+registers. Each run writes its worst paths to ``build/flat/``.
+
+The check failed on run t31, whose top had been balanced against slice
+views without wire delays: -172.3 ps of setup between registers at the slow
+corner. The SPEF files come from the layout tool's extraction of the last
+routed stage (``make final-wse_slice`` and ``make final-wse`` write them
+beside the DEF), with the platform's one set of extraction rules for both
+corners.

@@ -550,73 +550,27 @@ wires, where the crossing's detours lengthen them.
 .. image:: images/wse_placed.png
    :width: 100%
 
+Routed top
+----------
+
+The top is routed on M2 to M7 with no router violation (run t32). Its
+routed repair on extracted wires ends at +2.0 ps of setup and +10.1 ps of
+hold in the flow's final report, and it holds 99,095 standard cells besides
+taps and fill, 23.2% of them SLVT.
+
+.. image:: images/wse_routed.png
+   :width: 100%
+
 Open items
 ----------
 
-The top has no clock tree, routing or hold repair yet, so its results rest
-on estimated wires and ideal clocks. Neither level has had its IR drop
-analyzed. Every slack through an SRAM rests on its typical-only view derated
-by 10%. The slice's routed views replace the ones written from its
-placement, in ``build/wse_slice/final/``.
-
-At the top, global route still overflows the router's reserve around the
-switch, though no gcell edge lacks free tracks. The next step is to repair
-timing on the global route's wires, and to see whether detailed routing
-fills the reserve. Fewer wires across the switch would need the activation
-store's read and write data (about 1,300 wires) to stay at the band's end
-where each SRAM buffer stands, which is a change to the activation store's
-RTL.
+Global route before detailed routing still leaves about 8,100 tracks of
+overflow at the top, all within the router's reserve, which detailed
+routing then fills without a violation. Flat timing between registers
+across the levels meets at both corners (+3.0 ps setup at SS, +9.0 ps hold
+at FF, run t32). Every slack through an SRAM rests on its typical-only view
+derated by 10%.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times
-and which no repair should chase (-434.3 ps at the slice and -657.8 ps at
-the top).
-
-Building the layout
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - what it makes
-   * - ``make synth-slice``
-     - the slice netlist in ``build/wse_slice/synth/``
-   * - ``make place-slice``
-     - the slice floorplan, grid, scan and placement
-   * - ``make abstract-slice``
-     - the slice LEF and its slow, typical and fast timing views, each
-       written in a session of its own, in ``build/wse_slice/final/``
-   * - ``make synth-top``, ``make place-top``
-     - the same for the top, on the slice's views
-   * - ``make flow``
-     - every step as far as the flow goes
-   * - ``make final-LEVEL``
-     - the placed DEF and the netlist that sign-off reads
-   * - ``make cts-slice``, ``make grt-slice``, ``make route-slice``,
-       ``make finish-slice``
-     - the slice's clock tree, global route, detailed route with fillers,
-       and final report with the GDS
-   * - ``make final-slice``
-     - the routed slice's DEF, netlist and GDS in ``build/wse_slice/final/``
-   * - ``make routed-abstract-slice``
-     - the routed slice's LEF and timing views, each corner in a session of
-       its own, in ``build/wse_slice/final/``
-   * - ``make clean-slice-layout``, ``make clean-slice-cts``,
-       ``make clean-slice-route``
-     - remove the slice's stages from the floorplan, the clock tree or the
-       global route on, so that the next build starts there
-   * - ``make paths-slice``, ``make paths-top``, ``make vt-slice``,
-       ``make vt-top``, ``make congestion-top``
-     - worst paths, threshold voltage shares and the global-route crossing
-       count of a saved stage (``REPORT_STAGE``, default ``3_place``)
-   * - ``make route-top``
-     - the top's global route from its placement, saved as ``3_grt``, with
-       the crossing count and the functional timing on its wires
-   * - ``make picture-LEVEL``
-     - a picture of a saved stage, drawn from DEF and reduced with
-       ImageMagick's ``magick`` (Debian package ``imagemagick``)
-
-Each stage is saved in ``build/LEVEL/results/``, and a new netlist or
-constraint file starts the level over. The tools that run each step are
-listed in ``tools/README.rst``.
+and which no repair should chase.
