@@ -48,3 +48,4 @@ t32,wse,synthesis,estimate,,,,,,,41494,t19_top_switch_region.rst
 t32,wse,placement,functional,-135.8,-3613.8,,10323,,,,t19_top_switch_region.rst
 t32,wse,clock tree,functional,-70.7,-5859.9,6.9,,,,,t19_top_switch_region.rst
 t32,wse,routed,functional,2.0,0.0,10.1,8108,0,208107,99095,t19_top_switch_region.rst
+s10,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,15214,91142,s10_slice_signed_off.rst

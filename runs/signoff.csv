@@ -1,0 +1,16 @@
+name,figure,value
+wse_slice,bench_cycles,3256
+wse_slice,bench_cycles_per_tile,9
+wse_slice,bench_slice_tile_cycles,32
+wse_slice,cell_area_um2,15214.2
+wse_slice,core_area_um2,44770.9
+wse_slice,die_area_um2,45241.4
+wse_slice,excepted_endpoints,0
+wse_slice,exceptions,2
+wse_slice,hold_slack_ns,0.008543
+wse_slice,period_ns,0.74
+wse_slice,power_mw,129.357
+wse_slice,setup_slack_ns,0.012263
+wse_slice,synth_cells,78444
+wse_slice,timed_endpoints,95098
+wse_slice,wire_length_um,578537
