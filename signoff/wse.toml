@@ -43,10 +43,10 @@ sdc = ["constraints/wse.sdc"]
 
 # Scan flops and chains are put in after placement; the ports stand in the RTL.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties the slices' scan inputs low, and stitching joins them to the top's chains 0 to 31"
 
 # Register port bits that no register uses
 [[allow]]
