@@ -15,52 +15,68 @@ result drain) is hardened once and placed four times, and the top `wse`
 holds flit receive, the 4x4 tile switch, the credit manager, the activation
 store (eight SRAMs), the result assembly and the register port.
 
-![Placed top with its four slices](doc/images/wse_placed.png)
+![Routed top with its four slices](doc/images/wse_routed.png)
 
-*Placed top level with its four slices, run t17 of `runs/`.*
+*Routed top level with its four slices, run t32 of `runs/`.*
 
 ## Status
 
-The design is **not signed off**. The slice is routed, with GDS and routed
-views, and passes sign-off's timing, layout and deck groups (run s07). The
-top is placed and globally routed, with the switch crossing still short of
-tracks; its clock tree, detailed routing and GDS are open. The slice's first
-whole sign-off run (s08) failed gate-level simulation, because the top's RTL
-assertions fire from random starts before reset acts, and two items whose
-causes are mended but not yet re-run; the top has had no whole run.
+The design is **not signed off**. Both levels are routed with no router
+violation and have GDS. The slice `wse_slice` is signed off: its whole
+sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
+9d08943, and recorded its figures in `runs/signoff.csv`. The top is routed,
+repaired on its extracted wires and filled (run t32), and its first whole
+sign-off run is RESULT_T32. The RTL is frozen (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
-its figures, coverage and mutants, the protocol models, constraints by mode,
-synthesis, floorplans, scan, placement of both levels, the slice's clock
-tree, routing, GDS and abstract, equivalence of the layout netlists, and the
-floorplan, reset, scan and route checks. Open: the top's routing and clock
-tree, whole sign-off runs at both levels, power and IR drop, and the two
-late changes.
+its figures, coverage and mutants, gate-level runs from random starts, the
+protocol models, constraints by mode, synthesis, floorplans, scan, placement,
+clock trees, routing, fill and GDS of both levels, the slice's routed
+abstract used at the top, equivalence of the layout netlists, and the
+floorplan, reset, scan, route and flat-timing checks. Open: the items in
+`signoff/pending`, and the two late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | ebe54a4, bench `workload` |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | ebe54a4, bench `burst` |
-| bench runs | all pass, 40 s at most together | 12 of 12 in 4.5 s | ebe54a4, `signoff run --only bench` |
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 9d08943, sign-off bench, run s10 |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
+| bench runs | all pass | 12 of 12, 15 of 15 sign-off items | 9d08943, run s10 |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at the slice | 9d08943, run s10 |
 | line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
 | mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants |
-| slice cells | about 72,000 (ceiling 144,000) | 78,452 after synthesis | run s01 |
-| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,508 after synthesis | run t01 |
+| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
+| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | run t32 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
-| top placed setup slack, slow corner | -37 ps or better | -16.6 ps | run t18 |
-| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s07, sign-off slack |
+| top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
+| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
+| top routed setup / hold, flow's final report | no violation | +2.0 / +10.1 ps | run t32 |
+| top routed setup / hold, sign-off | no violation | TOP_SLACK | run t32 |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +3.0 ps (SS), hold +9.0 ps (FF) | run t32 |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| slice router violations, global route overflow | none | 0, 0 | run s07 |
-| top global route overflow at the switch crossing | none | 13,009 (all within the router's reserve) | run t18, open |
-| SLVT share | 35% of cells at most | slice 7.9%, top 18.5% | runs s05, t17 |
-| slice DRC and LVS | no class of error beyond a stock block's | pass (DRC on 92 of 459 windows) | run s07 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW), top not run | run s08 |
-| gate-level runs from random starts | all pass | 0 of 24 at the slice | run s08, open |
+| router violations | none | slice 0, top 0 | runs s07, t32 |
+| global route overflow before detailed routing | none | slice 0; top 8,108 tracks, all within the router's reserve | runs s07, t32, open |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 23.2% | runs s07, t32 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top TOP_DRC | runs s10, t32 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top TOP_IR | runs s10, t32 |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t32 |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t32 |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
 The open items, each with its figure, are in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen as of commit 385c0f6, its last change (the assertions'
+hold-off until a reset has been seen). After it, an RTL change needs a
+reason from a report, a review or a failing test. The outlines that join the
+limits at freeze are:
+
+| level | die width | die height | die area |
+|---|---|---|---|
+| `wse_slice` | 168.912 um | 267.84 um | 45,242 um2 |
+| `wse` | 723.648 um | 420.39 um | 304,214 um2 |
 
 ## Using the repository
 
@@ -71,10 +87,10 @@ and OpenROAD. `tools/` holds everything that names those four tools.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants, the flow at full size as far as it goes, the early sign-off run and the floorplan check on each placed level, and the equivalence of the last netlist |
+| `make ci` | the test command: lock, design and bench checks, mutants, both levels at full size through detailed routing and fill with the route checks, the early sign-off run and the floorplan check on each level, and the equivalence of the last netlists |
 | `make flow` | synthesis and layout of the slice and then the top |
 | `make model` | the Murphi models of the slot and credit protocol (outside CI) |
-| `make signoff` | every level from a clean checkout, with the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks (`make checks`: flat timing, scan shift, reset, SLVT and floorplan) |
 
 Build outputs go to `build/`, which can be a link to a cache folder.
 
