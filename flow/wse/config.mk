@@ -55,7 +55,7 @@ export SCAN_RESETS = clk:rst_n:0 reg_clk:reg_rst_n:0
 # Placement
 # Each stack's beats run unbuffered on M7 over its slice, from the strip
 # registers to the receive FIFO in the band.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_setup.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LONG_NETS_TCL)
 export LONG_NETS = g_rx*u_rx.strip_data*
 export LONG_NET_LAYERS = M7
 export LONG_NET_DRIVER = BUFx12f_ASAP7_75t_R
