@@ -29,4 +29,3 @@ endef
 # Hooks that use the layout tool's own commands
 export LONG_NETS_TCL := $(PROJECT_DIR)/tools/hooks/long_nets.tcl
 export NOISE_CURES_TCL := $(PROJECT_DIR)/tools/hooks/noise_cures.tcl
-export PORT_BUFFERS_TCL := $(PROJECT_DIR)/tools/hooks/port_buffers.tcl

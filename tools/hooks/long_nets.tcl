@@ -41,7 +41,6 @@ foreach inst $drivers {
     if {[$inst getRegion] ne "NULL"} {
       [$inst getRegion] addInst $buffer
     }
-    $buffer setDoNotTouch 1
     lappend wires [$wire getName]
 
     # Keep an inverter or buffer at the far end in the region of its loads
@@ -74,7 +73,5 @@ puts "long nets: [llength $wires] wires on $::env(LONG_NET_LAYERS) from $::env(L
 # Keep the repairs from buffering the long wires. A buffer can stand only
 # beside the slice, so each buffered wire left its run and went down a
 # channel, where 2,000 of them shorted on M7 in detailed routing (run t24).
-# The drivers are kept as well, since repair sized some down to BUFx4, which
-# left 1,065 far ends over the slew limit (run t32).
 set_dont_touch [get_nets $wires]
 puts "long nets: [llength $wires] wires kept from repair"
