@@ -259,3 +259,30 @@ The routed top holds 99,095 standard cells besides taps and fill, about
 26,800 of them hold buffers, at 68.7% of the core with the slices and SRAMs.
 The slowest register clock pin slew after the tree was 42.7 ps at the slow
 corner.
+
+t33: drivers and port buffers kept, taken back
+----------------------------------------------
+
+Sign-off of t32 (see ``t32_top_signoff.rst``) found 1,065 pins over the
+slew limit, the far ends of the strip-to-FIFO wires, whose BUFx12f drivers
+repair had sized down to BUFx4, and no buffer on ``m_axis_res_tready``. t33
+kept the drivers (``setDoNotTouch``) and every port buffer
+(``set_opt_config -keep_port_buffers 1``). It routed clean, global route
+before detailed routing left 3,662 tracks of overflow within the reserve,
+and the flow's final report read -1.5 ps of setup and +10.0 ps of hold.
+Sign-off's electrical and slack groups on t33:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1037 pins over; worst _058832_/C2 0.6944 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.11869 ns (at least 0), g_rx[0].u_rx.strip_data[3]$_DFF_P_/QN to u_switch.g_slice[0].u_arbiter.request[0]$_DFF_P_/D; 197 of 43201 endpoints miss
+
+The port buffer check passed, but the far ends stayed over the limit with a
+BUFx12f driving them: the 276 um wire's own resistance sets their slew, so
+a stronger driver can't mend it, and the flow's estimate of these wires is
+far kinder than sign-off's extraction (-1.5 ps against -118.7 ps on the
+same kind of path). Setup got worse, so t33's settings were taken back. The
+wires need a wider rule or a repeater halfway, which needs room over the
+slices that the floorplan doesn't give; that is open.
