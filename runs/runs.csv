@@ -51,3 +51,4 @@ t32,wse,routed,functional,2.0,0.0,10.1,8108,0,208107,99095,t19_top_switch_region
 s10,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,15214,91142,s10_slice_signed_off.rst
 t33,wse,routed,functional,-1.5,-1.4,10.0,3662,0,,,t19_top_switch_region.rst
 t33,wse,sign-off,functional,-118.7,-2280.0,,,,,,t19_top_switch_region.rst
+t32,wse,sign-off,sign-off,-43.3,-12530.0,,8108,,208107,99095,t32_top_signoff.rst

@@ -26,7 +26,11 @@ violation and have GDS. The slice `wse_slice` is signed off: its whole
 sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
 9d08943, and recorded its figures in `runs/signoff.csv`. The top is routed,
 repaired on its extracted wires and filled (run t32), and its first whole
-sign-off run is RESULT_T32. The RTL is frozen (see below).
+sign-off run fails on slew at the far ends of the long strip-to-FIFO wires,
+setup (-43.3 ps), three shorts at slice pins and static IR drop (8.1%),
+each listed in `signoff/pending`; its structure, equivalence and RTL misses
+were configuration and are passed in re-runs of those groups. The RTL is
+frozen (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
@@ -41,7 +45,7 @@ floorplan, reset, scan, route and flat-timing checks. Open: the items in
 | block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 9d08943, sign-off bench, run s10 |
 | slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
 | bench runs | all pass | 12 of 12, 15 of 15 sign-off items | 9d08943, run s10 |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at the slice | 9d08943, run s10 |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | 9d08943, runs s10 and t32 |
 | line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
 | mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
@@ -50,19 +54,27 @@ floorplan, reset, scan, route and flat-timing checks. Open: the items in
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
 | top routed setup / hold, flow's final report | no violation | +2.0 / +10.1 ps | run t32 |
-| top routed setup / hold, sign-off | no violation | TOP_SLACK | run t32 |
+| top routed setup / hold, sign-off | no violation | setup -43.3 ps (SS, func), hold met | run t32, open |
 | flat timing between registers across the levels, SS and FF, both modes | no violation | setup +3.0 ps (SS), hold +9.0 ps (FF) | run t32 |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
 | router violations | none | slice 0, top 0 | runs s07, t32 |
+| top slew at every pin | 320 ps at most | 1,065 pins over at SS (729 ps worst), at the far ends of the long wires | run t32, open |
 | global route overflow before detailed routing | none | slice 0; top 8,108 tracks, all within the router's reserve | runs s07, t32, open |
 | SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 23.2% | runs s07, t32 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top TOP_DRC | runs s10, t32 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top TOP_IR | runs s10, t32 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS 3 shorts at slice pins, DRC TOP_DRC | runs s10, t32, open |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 8.09% VDD, 7.72% VSS | runs s10, t32, open |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t32 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t32 |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
+
+`make signoff` has not yet been run as one command from a clean checkout.
+Its parts were run on this commit's flow: CI's build of both levels from a
+clean checkout to GDS (which reproduced run t32's figures), the slice's
+sign-off run s10, the top's sign-off run t32, and `make checks`, which
+passed (flat timing, scan shift and reset of both final netlists, SLVT share
+and the floorplan checks).
 
 The open items, each with its figure, are in `signoff/pending`.
 
