@@ -2,7 +2,7 @@ t32: first whole sign-off run of the top
 ========================================
 
 The routed top of t32 was given to a whole sign-off run
-(``signoff run signoff/wse.toml -j 3``) at commit 2559078, with the slice's
+(``signoff run signoff/wse.toml -j 3``) at commit 5e4bbc5, with the slice's
 corrected views in ``build/wse_slice/final``.
 
 .. code-block:: text
