@@ -59,3 +59,8 @@ Causes and what followed:
 
 The gate-level runs of the top's netlist passed from three random starts
 and from all ones.
+
+When this record was written the run had passed ``routing`` (6 of 6, at
+4,698 s) and was still in DRC, with 139 windows read. Its DRC, mutants,
+clock, SDC, constraint, exception, goal and record groups have no result
+yet and are listed as open.

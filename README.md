@@ -61,7 +61,7 @@ floorplan, reset, scan, route and flat-timing checks. Open: the items in
 | top slew at every pin | 320 ps at most | 1,065 pins over at SS (729 ps worst), at the far ends of the long wires | run t32, open |
 | global route overflow before detailed routing | none | slice 0; top 8,108 tracks, all within the router's reserve | runs s07, t32, open |
 | SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 23.2% | runs s07, t32 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS 3 shorts at slice pins, DRC TOP_DRC | runs s10, t32, open |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS 3 shorts at slice pins, DRC not finished in run t32 | runs s10, t32, open |
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 8.09% VDD, 7.72% VSS | runs s10, t32, open |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t32 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t32 |
