@@ -64,3 +64,18 @@ When this record was written the run had passed ``routing`` (6 of 6, at
 4,698 s) and was still in DRC, with 139 windows read. Its DRC, mutants,
 clock, SDC, constraint, exception, goal and record groups have no result
 yet and are listed as open.
+
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 7294 s
+   PASS  constrained  19 of 19 items passed, 7295 s
+   FAIL  clocks       13 of 16 items passed, 7295 s
+           fail port_skew/func/SS/clk: 0.058675 ns (at most 0.037), g_rx[1].u_rx.strip_data[288]$_DFF_P_/CLK at 0.5538, mean 0.6125; 1524 of 2981 port registers over
+   PASS  sdc          21 of 21 items passed, 7297 s
+   PASS  mutants      2 of 2 items passed, 9358 s
+
+The south strip's port registers are clocked up to 59 ps ahead of the mean
+port register arrival, since the tree reaches them through the channels.
+Open.

@@ -27,7 +27,7 @@ sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
 9d08943, and recorded its figures in `runs/signoff.csv`. The top is routed,
 repaired on its extracted wires and filled (run t32, commit 5e4bbc5), and its first whole
 sign-off run fails on slew at the far ends of the long strip-to-FIFO wires,
-setup (-43.3 ps), three shorts at slice pins and static IR drop (8.1%),
+setup (-43.3 ps), three shorts at slice pins, static IR drop (8.1%) and port skew at the strip registers (58.7 ps),
 each listed in `signoff/pending`; its structure, equivalence and RTL misses
 were configuration and are passed in re-runs of those groups. The RTL is
 frozen (see below).
