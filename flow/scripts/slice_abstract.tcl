@@ -141,12 +141,126 @@ for {set track 0} {0.016 + 0.064 * $track + 0.016 < $height} {incr track} {
     [expr {$center - 0.016}] [expr {$end / double($dbu)}] [expr {$center + 0.016}]]
 }
 
+# The strip of pins at the north edge is left open on M5, but the slice has
+# wires of its own there: a pin's net runs on in the strip beside its pin,
+# and other nets turn in it. The top's router shorted to three such wires
+# (run t32). Obstruct every M5 shape in the strip but a pin's own wire where
+# it stands on its pin.
+set strip_bottom [expr {[$die yMax] - round(0.300 * $dbu)}]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set pin_spans [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5} {
+        dict lappend pin_spans [[$bterm getNet] getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strip_obstructions {}
+if {$stage_number >= 5} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set spans {}
+    if {[dict exists $pin_spans [$net getName]]} {
+      set spans [dict get $pin_spans [$net getName]]
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $m5} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m5} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$y2 <= $strip_bottom} {
+          continue
+        }
+        set on_pin 0
+        foreach span $spans {
+          lassign $span pin_x1 pin_x2
+          if {$x1 >= $pin_x1 && $x2 <= $pin_x2} {
+            set on_pin 1
+          }
+        }
+        if {!$on_pin} {
+          lappend strip_obstructions [format "      RECT %.3f %.3f %.3f %.3f ;" \
+            [expr {$x1 / double($dbu)}] [expr {max($y1, $strip_bottom) / double($dbu)}] \
+            [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+        }
+      }
+    }
+  }
+}
+set strip_obstructions [lsort -unique $strip_obstructions]
+puts "slice abstract: [llength $strip_obstructions] M5 shapes of the slice obstructed in the strip of pins"
+
+# Draw each M6 supply pin as one box for each M5 strap of its net that it
+# crosses, reaching halfway to the next. The slice's current enters its M6
+# wires through the cuts at those straps; a drop analysis of the top puts a
+# pin's share of the current at the middle of each of its boxes, and with
+# one box a wire it put 1.1 mA at the middle of a 0.032 um wire, 5 um from
+# the nearest M7 strap (8.1% of drop in run t32).
+set strap_middles [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5} {
+        dict lappend strap_middles $name [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  dict set strap_middles $name [lsort -integer -unique [dict get $strap_middles $name]]
+}
+proc supply_pin_boxes {middles x1 y1 x2 y2 dbu} {
+  set inside {}
+  foreach middle $middles {
+    if {$middle > $x1 && $middle < $x2} {
+      lappend inside $middle
+    }
+  }
+  set rects {}
+  set left $x1
+  foreach middle [lrange $inside 0 end-1] next [lrange $inside 1 end] {
+    if {$next eq ""} {
+      break
+    }
+    set right [expr {($middle + $next) / 2}]
+    lappend rects [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {$left / double($dbu)}] \
+      [expr {$y1 / double($dbu)}] [expr {$right / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    set left $right
+  }
+  lappend rects [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {$left / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  return $rects
+}
+
 # Close M5 but for the strip of pins at the north edge, and replace the M6
 # obstruction
 set source [open $lef_file r]
 set lines [split [read $source] "\n"]
 close $source
 set output {}
+set supply_boxes [dict create]
+set supply_layer ""
 set in_obs 0
 set skip 0
 foreach line $lines {
@@ -154,16 +268,37 @@ foreach line $lines {
   if {$word eq "OBS"} {
     set in_obs 1
   } elseif {$in_obs && $word eq "END"} {
-    lappend output "    LAYER M5 ;" [format "      RECT 0.000 0.000 %.3f %.3f ;" $width [expr {$height - 0.300}]]
+    lappend output "    LAYER M5 ;" [format "      RECT 0.000 0.000 %.3f %.3f ;" $width [expr {$height - 0.300}]] \
+      {*}$strip_obstructions
     lappend output "    LAYER M6 ;" {*}$strips
     set in_obs 0
     set skip 0
   } elseif {$in_obs && [regexp {^LAYER (\S+)} $word -> layer]} {
     set skip [expr {$layer in {M5 M6}}]
   }
+  if {[regexp {^PIN (VDD|VSS)$} $word -> supply_pin]} {
+    set in_supply $supply_pin
+  } elseif {[info exists in_supply] && $word eq "END $in_supply"} {
+    unset in_supply
+  } elseif {[info exists in_supply] && [regexp {^LAYER (\S+)} $word -> pin_layer]} {
+    set supply_layer $pin_layer
+  } elseif {[info exists in_supply] && $supply_layer eq "M6" &&
+            [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $word -> x1 y1 x2 y2]} {
+    set rects [supply_pin_boxes [dict get $strap_middles $in_supply] [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] $dbu]
+    dict incr supply_boxes $in_supply [llength $rects]
+    lappend output {*}$rects
+    continue
+  }
   if {!$skip} {
     lappend output $line
   }
+}
+foreach name {VDD VSS} {
+  if {![dict exists $supply_boxes $name] || [dict get $supply_boxes $name] == 0} {
+    utl::error FLW 41 "the LEF's $name pin has no M6 box to divide"
+  }
+  puts "slice abstract: $name pin drawn as [dict get $supply_boxes $name] M6 boxes, one for each M5 strap"
 }
 set sink [open $lef_file w]
 puts $sink [join $output "\n"]

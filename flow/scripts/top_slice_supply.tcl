@@ -94,6 +94,7 @@ foreach name {VDD VSS} {
   }
   set swire [odb::dbSWire_create $net ROUTED]
   set cuts 0
+  set drawn [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "wse_slice"} {
       continue
@@ -112,7 +113,12 @@ foreach name {VDD VSS} {
           if {$center < $y1 || $center > $y2 || $x2 < [$rect xMin] || $x1 > [$rect xMax]} {
             continue
           }
+          # A pin drawn as several boxes may meet one strap twice
           for {set x [expr {$x1 + 27}]} {$x <= $x2 - 27} {incr x 78} {
+            if {[dict exists $drawn "$x $center"]} {
+              continue
+            }
+            dict set drawn "$x $center" 1
             odb::dbSBox_create $swire $via $x $center STRIPE
             incr cuts
           }
