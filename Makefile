@@ -43,9 +43,13 @@ define orfs
 	  $(2)
 endef
 
-.PHONY: flow paths-slice paths-top vt-slice vt-top congestion-top crossing-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
+.PHONY: flow flow-slice flow-top paths-slice paths-top vt-slice vt-top congestion-top crossing-top synth-slice floorplan-slice place-slice abstract-slice abstract-slice-corner synth-top floorplan-top place-top clean-slice clean-top
 
-flow:
+flow: flow-slice
+	$(MAKE) flow-top
+
+# The slice to its final views and abstract
+flow-slice:
 	$(MAKE) synth-slice
 	$(MAKE) place-slice
 	$(MAKE) cts-slice
@@ -53,6 +57,9 @@ flow:
 	$(MAKE) finish-slice
 	$(MAKE) routed-abstract-slice
 	$(MAKE) final-slice
+
+# The top to its final views, on the slice's
+flow-top:
 	$(MAKE) synth-top
 	$(MAKE) place-top
 	$(MAKE) cts-top

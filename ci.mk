@@ -69,17 +69,24 @@ model-install:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
 # Rebuild every level and run the sign-off command and the own checks,
-# going on past a failure so that every result is seen
+# going on past a failure so that every result is seen. The slice's sign-off
+# runs beside the top's layout, which needs only the slice's final views.
 signoff:
-	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory flow-slice
 	@status=0; \
-	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse_slice || status=1; \
-	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse_slice \
+	  > $(BUILD)/signoff/wse_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory flow-top || status=1; \
+	wait $$slice || status=1; \
+	cat $(BUILD)/signoff/wse_slice.log; \
+	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/wse || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # The project's own checks on the final layouts
 SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 FINAL_SLICE_NETLIST = $(BUILD)/wse_slice/final/wse_slice.v
 FINAL_TOP_NETLIST = $(BUILD)/wse/final/wse.v
 
