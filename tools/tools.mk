@@ -29,3 +29,6 @@ endef
 # Hooks that use the layout tool's own commands
 export LONG_NETS_TCL := $(PROJECT_DIR)/tools/hooks/long_nets.tcl
 export NOISE_CURES_TCL := $(PROJECT_DIR)/tools/hooks/noise_cures.tcl
+export ROUTED_REPAIR_TCL := $(PROJECT_DIR)/tools/hooks/routed_repair.tcl
+export LONG_NET_ROUTES_TCL := $(PROJECT_DIR)/tools/hooks/long_net_routes.tcl
+export STRIP_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/strip_clock.tcl

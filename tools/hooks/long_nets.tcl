@@ -43,9 +43,14 @@ foreach inst $drivers {
     }
     lappend wires [$wire getName]
 
-    # Keep an inverter or buffer at the far end in the region of its loads
+    # Keep an inverter or buffer at the far end in the region of its loads.
+    # A buffer that the floorplan put in front of logic there is kept from
+    # repair, which would take it out.
     foreach load [$wire getITerms] {
       set cell [$load getInst]
+      if {[string match "long_end*" [$cell getName]]} {
+        $cell setDoNotTouch 1
+      }
       if {![$load isInputSignal] || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
         continue
       }

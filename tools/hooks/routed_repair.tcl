@@ -1,0 +1,23 @@
+# Routed timing repair
+
+# Count the port budgets from the routed tree. The constraints picked their
+# reference register when the tree was built, on estimated wires; on the
+# routed tree that register is about 40 ps earlier than the mean, and the
+# flow then read +2.0 ps where sign-off read -43.3 ps on the ports' paths
+# (run t32). Read again on extracted wires, the flow reads -42.4 ps.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# Clock the south strip with the rest of the registers
+source $::env(STRIP_CLOCK_TCL)
+
+# Repair setup and hold on the extracted wires of the routed design and
+# route the changes, in rounds that are undone where they lose. Global
+# route's estimates left the top at -72.6 ps of setup and -7.1 ps of hold
+# once routed (run t29).
+repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
+  -hold_margin $::env(ROUTED_HOLD_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
