@@ -304,6 +304,31 @@ down the 12 um channels, where detailed routing left more than 100,000 M7
 shorts (runs t24 and t28). With them the top routes with no router
 violation (run t29).
 
+Each wire is 270 um of M7, about 3.4 kOhm, and its slew at the far end is
+set by the wire, not by its driver. Packed at the minimum pitch beside two
+others of its kind, a wire had 66 of its 75 fF as coupling in sign-off's
+extraction, and 1,065 far ends were over the 320 ps slew limit (run t32).
+The wires are therefore spread and spaced:
+
+* The strip of each stack is cut into 16 boxes of equal width, and strip
+  register k goes to box k x 16 / 512 with its driver, so that the 512
+  registers stand across the whole slice and not under the receive FIFO,
+  where they had gathered (run t32).
+* The cell at each wire's far end stands in a low box of the same span at
+  the foot of the band (``LONG_END_HEIGHT``, 2.16 um), so that the wire runs
+  straight up its column. A register whose output reached logic other than
+  an inverter gets a buffer (``long_end``) in front of it, kept from repair.
+  The receive FIFO and the switch stand above these boxes.
+* Over each slice, two of every three M7 tracks are obstructed, except in
+  the slice's bottom 10 um and top 50 um, so that the wires run with two
+  empty tracks between them. The wires may turn on M6.
+
+A non-default rule of twice the width and spacing on these nets left
+80,804 violations in detailed routing (run t34), and the obstructions alone,
+with the wires closing in on the receive FIFO over the slice, left 111,487
+(run t35). Spreading alone left the wires packed in their columns, 437 far
+ends over the limit (run t39).
+
 Power grid
 ----------
 
@@ -336,10 +361,21 @@ net over the four slices), because the grid generator makes none into a
 0.032 um wire. Cuts between M6 and M7 straps are 0.078 um apart and between
 M8 and M9 0.114 um apart, as the design rules ask.
 
+The slice's abstract draws each M6 supply wire as one pin box for each M5
+strap of its net that the wire crosses (39 a wire, 6,747 a net), each box
+reaching halfway to the next strap. The slice's current enters its M6 wires
+through the cuts at those straps, and a drop analysis of the top puts each
+pin box's share of the slice's current at the box's middle. With one box a
+wire, the analysis put 1.1 mA at the middle of a 0.032 um wire, 5 um from
+the nearest M7 strap of its net, and read 8.09% of drop (run t32); with a
+box a strap, the same layout read 1.19% on VDD and 1.23% on VSS.
+
 The static IR drop limit is 2.5% of the supply per rail for both levels
 together. It is split as 1.0% inside a slice, fed at its M6 pins, and 1.5%
-in the top, fed at its M9 straps, with 5 mW for each SRAM. Neither share has
-been analyzed yet.
+in the top, fed at its M9 straps, with 5 mW for each SRAM. Sign-off's ir
+group measures each level's share on its own: the slice's against its M6
+pins (run s10), the top's against its M9 straps with the slices' current at
+their pins.
 
 Scan
 ----
@@ -460,6 +496,23 @@ The latency is high, about 550 ps to the latest flops at the slow corner,
 because the south strip's flops lie about 700 um of wire from ``clk`` and
 the slices add their own 200 ps inside. The slices' clock pins arrive at
 about 325 ps.
+
+The tree is built on estimated wires, and on the routed tree the south
+strip's 2,144 registers, all behind one clock net that enters the strip,
+were clocked about 53 ps ahead of the band's at the slow corner (run t32),
+where sign-off allows the registers on port paths 37 ps (5% of the period)
+from their mean. After detailed routing, the routed repair measures the
+mean arrival of the strip's registers and of all other registers at the
+slow corner on extracted wires, and puts BUFx4 cells one at a time in front
+of the strip's loads of each net that enters it, while that brings the strip
+nearer the mean. The layout tool's own evening-out of the routed tree
+(``repair_clock_tree``) moved the tree's skew from 170.0 to 167.7 ps only and
+cost 12 ps of setup (run t38), and is not used.
+
+Once routed, the constraints are read again on extracted wires, so that the
+port budgets count from the routed tree's mean arrival: the reference
+register picked when the tree was built stood about 40 ps off it, and the
+flow read +2.0 ps on the ports' paths where sign-off read -43.3 ps (run t32).
 
 Routed slice
 ------------

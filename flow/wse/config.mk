@@ -31,6 +31,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export RECEIVE_REGION = 80 30
+export STRIP_SPLIT = 16
+export LONG_END_HEIGHT = 2.16
+export LONG_END_BUFFER = BUFx4_ASAP7_75t_R
 export SWITCH_REGION = 160 50
 export SWITCH_INPUT_LEVELS ?= 2
 export TOP_SRAM_CHANNEL = 10.0
@@ -58,6 +61,7 @@ export SCAN_RESETS = clk:rst_n:0 reg_clk:reg_rst_n:0
 export PRE_GLOBAL_PLACE_TCL = $(LONG_NETS_TCL)
 export LONG_NETS = g_rx*u_rx.strip_data*
 export LONG_NET_LAYERS = M7
+export LONG_NET_ROUTE_LAYERS = M6-M7
 export LONG_NET_DRIVER = BUFx12f_ASAP7_75t_R
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_finish.tcl
@@ -100,5 +104,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 
 # Detailed route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export ROUTED_HOLD_MARGIN = 10
+export STRIP_CLOCK_TOLERANCE = 5
+export STRIP_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
