@@ -41,6 +41,10 @@ foreach inst $drivers {
     if {[$inst getRegion] ne "NULL"} {
       [$inst getRegion] addInst $buffer
     }
+    # Keep the driver from repair: the repairs sized 860 of the 2,048
+    # drivers down to BUFx2 or BUFx4, and 53 far ends stayed over the slew
+    # limit (run t42); kept, 5 stayed over and setup gained 42 ps (run t43)
+    $buffer setDoNotTouch 1
     lappend wires [$wire getName]
 
     # Keep an inverter or buffer at the far end in the region of its loads.
