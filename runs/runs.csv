@@ -52,3 +52,15 @@ s10,wse_slice,sign-off,sign-off,12.3,0.0,8.5,0,0,15214,91142,s10_slice_signed_of
 t33,wse,routed,functional,-1.5,-1.4,10.0,3662,0,,,t19_top_switch_region.rst
 t33,wse,sign-off,functional,-118.7,-2280.0,,,,,,t19_top_switch_region.rst
 t32,wse,sign-off,sign-off,-43.3,-12530.0,,8108,,208107,99095,t32_top_signoff.rst
+t34,wse,detailed route stopped,functional,,,,,80804,,,t34_top_long_wires.rst
+t35,wse,detailed route stopped,functional,,,,4627,111487,,,t34_top_long_wires.rst
+t37,wse,detailed route stopped,functional,,,,1157,100471,,,t34_top_long_wires.rst
+t38,wse,routed,functional,-102.2,-26057.1,10.1,4865,0,208070,,t34_top_long_wires.rst
+t39,wse,routed,functional,-25.0,,10.0,5995,0,207837,,t34_top_long_wires.rst
+t39,wse,sign-off groups,sign-off,-41.2,,,,,,,t34_top_long_wires.rst
+t41,wse,routed,functional,-35.3,,10.1,5383,0,208423,,t34_top_long_wires.rst
+t41,wse,sign-off groups,sign-off,-42.6,,,,,,,t34_top_long_wires.rst
+t42,wse,routed,functional,-102.5,,10.0,6740,0,208434,,t34_top_long_wires.rst
+t42,wse,sign-off groups,sign-off,-85.9,,8.1,,,,,t34_top_long_wires.rst
+t43,wse,routed,functional,-37.7,-8349.9,10.1,6170,0,207573,,t34_top_long_wires.rst
+t43,wse,sign-off groups,sign-off,-44.0,,7.5,,,,,t34_top_long_wires.rst
