@@ -322,12 +322,15 @@ The wires are therefore spread and spaced:
 * Over each slice, two of every three M7 tracks are obstructed, except in
   the slice's bottom 10 um and top 50 um, so that the wires run with two
   empty tracks between them. The wires may turn on M6.
+* The BUFx12f drivers are kept from repair, which had sized 860 of them
+  down to BUFx2 or BUFx4 (run t42).
 
 A non-default rule of twice the width and spacing on these nets left
 80,804 violations in detailed routing (run t34), and the obstructions alone,
 with the wires closing in on the receive FIFO over the slice, left 111,487
 (run t35). Spreading alone left the wires packed in their columns, 437 far
-ends over the limit (run t39).
+ends over the limit (run t39). With all four measures, 5 far ends remain
+over the limit at SS, the worst at 460 ps (run t43).
 
 Power grid
 ----------
