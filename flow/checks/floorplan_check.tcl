@@ -140,7 +140,11 @@ proc check_layers {limit exact} {
     if {![regexp {(ROUTING_LAYER|_LAYERS)$} $name]} {
       continue
     }
-    foreach layer $value {
+    # A value may name a range of layers, as M6-M7
+    foreach layer [split [join $value " "] " -"] {
+      if {$layer eq ""} {
+        continue
+      }
       if {[layer_level $layer] < 0 || [layer_level $layer] > [layer_level $limit]} {
         lappend above "$name=$layer"
         set ok 0
