@@ -64,3 +64,4 @@ t42,wse,routed,functional,-102.5,,10.0,6740,0,208434,,t34_top_long_wires.rst
 t42,wse,sign-off groups,sign-off,-85.9,,8.1,,,,,t34_top_long_wires.rst
 t43,wse,routed,functional,-37.7,-8349.9,10.1,6170,0,207573,,t34_top_long_wires.rst
 t43,wse,sign-off groups,sign-off,-44.0,,7.5,,,,,t34_top_long_wires.rst
+t43,wse,sign-off,sign-off,-44.0,-7797.0,7.5,6170,,207573,,t43_top_signoff.rst

@@ -1,0 +1,52 @@
+t43: whole sign-off run of the top
+==================================
+
+The routed top of run t43 (flow at commit bf5368b, slice views from run
+s10's layout with the abstract of commit a33863c) was given to a whole
+sign-off run, ``signoff run signoff/wse.toml -j 6 --record``, with the
+pending list of commit f5eb6e3. Groups as they finished:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  crossings    8 of 8 items passed, 115 s
+   PASS  rtl          6 of 6 items passed, 180 s
+   PASS  placement    4 of 4 items passed, 212 s
+   PASS  grid         7 of 7 items passed, 251 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  coverage     3 of 3 items passed, 832 s
+   PASS  bench        16 of 16 items passed, 970 s
+   PASS  macros       11 of 11 items passed, 983 s
+   PASS  parasitics   3 of 3 items passed, 1095 s
+           fail slew/func/SS: 5 pins over; worst _059490_/A 0.4601 ns (at most 0.32) [open]
+           fail slew/func/TT: 4 pins over; worst _059490_/A 0.4418 ns (at most 0.32) [open]
+           fail slew/func/FF: 3 pins over; worst _059490_/A 0.4326 ns (at most 0.32) [open]
+           fail setup/func/SS: -0.043995 ns (at least 0), s_axis_act_tvalid to u_act_store.g_write[0].u_write_gate.u_icg/ENA; 323 of 43201 endpoints miss [open]
+   PASS  gatesim      24 of 24 items passed, 1106 s
+   PASS  corners      11 of 11 items passed, 1107 s
+   PASS  power        4 of 4 items passed, 1147 s
+   PASS  lvs          7 of 7 items passed, 1963 s
+   PASS  ir           2 of 2 items passed, 2421 s
+
+The electrical and slack lines are the items of those groups, listed in
+``signoff/pending``; their group lines had not been printed yet. IR drop is
+1.30% on VDD and 1.39% on VSS (limit 1.5%).
+
+Not finished when this record was written: electrical and slack (group
+lines), clocks, sdc, constrained, exceptions, routing, mutants, drc, goals
+and the record. Their result is added below when the run ends.
+
+The worst setup path
+--------------------
+
+The activation stream's ``s_axis_act_tvalid`` enables the clock gate of
+write buffer 0. Its input delay (370 ps) counts from the registers' mean
+clock arrival, but the gate's own clock pin lies 186 ps up the tree from the
+registers it feeds (CTS-0927: the clock reaches a clock gate 179.7 ps before
+its last register), and the gating check asks 84 ps of setup. The path of
+three cells after the port buffer takes 116 ps. The tree builder's option to
+copy clock gates nearer their registers (``-clone_clock_gates``) made no
+copy in a trial run (t44, stopped after routing at the same -37.7 ps).
