@@ -28,16 +28,28 @@ pending list of commit f5eb6e3. Groups as they finished:
    PASS  gatesim      24 of 24 items passed, 1106 s
    PASS  corners      11 of 11 items passed, 1107 s
    PASS  power        4 of 4 items passed, 1147 s
+   OPEN  electrical   7 of 13 items passed, 1095 s
+   OPEN  slack        35 of 36 items passed, 1102 s
    PASS  lvs          7 of 7 items passed, 1963 s
    PASS  ir           2 of 2 items passed, 2421 s
+   PASS  exceptions   3 of 3 items passed, 3941 s
+   OPEN  clocks       15 of 16 items passed, 3943 s
+           fail port_skew/func/SS/clk: 0.03881 ns (at most 0.037), g_rx[3].u_rx.crd_slot[14]$_DFF_P_/CLK at 0.6352, mean 0.5964; 16 of 2983 port registers over
+   PASS  constrained  19 of 19 items passed, 3943 s
+   PASS  sdc          21 of 21 items passed, 3945 s
+   PASS  routing      6 of 6 items passed, 4105 s
+   PASS  mutants      2 of 2 items passed, 4671 s
 
-The electrical and slack lines are the items of those groups, listed in
-``signoff/pending``; their group lines had not been printed yet. IR drop is
-1.30% on VDD and 1.39% on VSS (limit 1.5%).
+OPEN marks a group whose only failing items are listed in
+``signoff/pending``. IR drop is 1.30% on VDD and 1.39% on VSS (limit
+1.5%). Port skew at the slow corner is 38.8 ps against 37 ps (58.7 ps in
+run t32), with 16 of 2,983 port registers over; the typical and fast
+corners pass. Mutants: 26 of 30 and 19 of 20 caught, the survivors those of
+run t32.
 
-Not finished when this record was written: electrical and slack (group
-lines), clocks, sdc, constrained, exceptions, routing, mutants, drc, goals
-and the record. Their result is added below when the run ends.
+Not finished when this work was landed (6,830 s into the run): drc (627
+window reports written), goals and the record, so ``runs/signoff.csv`` has
+no row of this run.
 
 The worst setup path
 --------------------

@@ -29,10 +29,11 @@ repaired on its extracted wires and filled in run t43 (flow at commit
 bf5368b; `runs/t34_top_long_wires.rst`). Sign-off's electrical and slack
 groups on it fail on 5 far ends of the strip-to-FIFO wires over the slew
 limit and on setup (-44.0 ps, the activation input into its write clock
-gate); run t32's shorts at slice pins and IR drop (8.1%) are mended (LVS
-passes, drop 1.30% VDD and 1.39% VSS). The top's whole sign-off run on t43
-is recorded in `runs/t43_top_signoff.rst` with the groups that had finished
-when this was written. Each miss is in `signoff/pending`. The RTL is frozen
+gate), and port skew at the slow corner is 38.8 ps against 37 (16 of 2,983
+port registers over); run t32's shorts at slice pins and IR drop (8.1%) are
+mended (LVS passes, drop 1.30% VDD and 1.39% VSS). The top's whole sign-off
+run on t43 passed every other group that finished; its DRC, goals and
+record had not finished when this was landed (`runs/t43_top_signoff.rst`). Each miss is in `signoff/pending`. The RTL is frozen
 (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
@@ -51,7 +52,7 @@ registers), a whole `make signoff` run, and the two late changes.
 | bench runs | all pass | 12 of 12, 15 of 15 sign-off items | 9d08943, run s10 |
 | gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | 9d08943, runs s10 and t43 |
 | line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants; top again in run t43 |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t43 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
@@ -61,6 +62,7 @@ registers), a whole `make signoff` run, and the two late changes.
 | top routed setup / hold, sign-off | no violation | setup -44.0 ps (SS, func), hold +7.5 ps | run t43, sign-off slack, open |
 | flat timing between registers across the levels, SS and FF, both modes | no violation | setup -21.8 ps (SS, func), hold +9.0 ps (FF) | run t43, open |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
+| top port skew, registers on port paths from their mean | 37 ps at most | 38.8 ps at SS (16 registers over), TT and FF pass | run t43, sign-off clocks, open |
 | router violations | none | slice 0, top 0 | runs s07, t43 |
 | top slew at every pin | 320 ps at most | 5 pins over at SS (460 ps worst), 4 at TT, 3 at FF, at far ends of the long wires (1,065 in run t32) | run t43, sign-off electrical, open |
 | global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t43, open |
