@@ -47,9 +47,21 @@ run t32), with 16 of 2,983 port registers over; the typical and fast
 corners pass. Mutants: 26 of 30 and 19 of 20 caught, the survivors those of
 run t32.
 
-Not finished when this work was landed (6,830 s into the run): drc (627
-window reports written), goals and the record, so ``runs/signoff.csv`` has
-no row of this run.
+The run then ended:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 7371 s
+           fail rule/V5.S.1-2-3: 5 of 'Min. spacing between V5 : 33nm' at (97.55, 277.81) in wse, (327.90, 277.87) in wse, (637.31, 277.94) in wse and 2 more; stock blocks have none
+           note: the deck ran on 628 of the die's 3139 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL wse (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The five V5 markers stand at the slices' north edge, where the top's V5
+cuts meet the slice's own V5 in the 0.3 um pin strip; the slice's abstract
+obstructs M5 there but no cut layer. The run wrote no row to
+``runs/signoff.csv``, since it failed.
 
 The worst setup path
 --------------------

@@ -32,8 +32,8 @@ limit and on setup (-44.0 ps, the activation input into its write clock
 gate), and port skew at the slow corner is 38.8 ps against 37 (16 of 2,983
 port registers over); run t32's shorts at slice pins and IR drop (8.1%) are
 mended (LVS passes, drop 1.30% VDD and 1.39% VSS). The top's whole sign-off
-run on t43 passed every other group that finished; its DRC, goals and
-record had not finished when this was landed (`runs/t43_top_signoff.rst`). Each miss is in `signoff/pending`. The RTL is frozen
+run on t43 passed 25 groups and failed DRC on 5 V5 spacing markers at the
+slices' north edge (`runs/t43_top_signoff.rst`). Each miss is in `signoff/pending`. The RTL is frozen
 (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
@@ -67,7 +67,7 @@ registers), a whole `make signoff` run, and the two late changes.
 | top slew at every pin | 320 ps at most | 5 pins over at SS (460 ps worst), 4 at TT, 3 at FF, at far ends of the long wires (1,065 in run t32) | run t43, sign-off electrical, open |
 | global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t43, open |
 | SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 24.8% | runs s07, t43 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass (3 shorts in run t32), DRC in `runs/t43_top_signoff.rst` | runs s10, t43 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass (3 shorts in run t32), DRC 5 V5 spacing markers at the slices' edge (628 of 3,139 windows) | runs s10, t43, open |
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.30% VDD, 1.39% VSS (8.09% in run t32) | runs s10, t43 |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t43 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t43 |
