@@ -213,6 +213,58 @@ if {$stage_number >= 5} {
 set strip_obstructions [lsort -unique $strip_obstructions]
 puts "slice abstract: [llength $strip_obstructions] M5 shapes of the slice obstructed in the strip of pins"
 
+# The top's router also drops V5 cuts into the strip, and some stood 33 nm
+# from a cut of the slice's own there, which the LEF did not show: 5 markers
+# of V5 spacing at the slices' north edge (run t43). Obstruct each V5 cut of
+# the slice in the strip, from its signal and its supply wires.
+set v5 [[[ord::get_db] getTech] findLayer V5]
+proc cut_boxes {boxes layer x y} {
+  set found {}
+  foreach box $boxes {
+    if {[$box getTechLayer] eq $layer} {
+      lappend found [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $found
+}
+set strip_cuts {}
+if {$stage_number >= 5} {
+  set cuts {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia] && [$shape getTechVia] ne "NULL"} {
+          lassign [$shape getViaXY] x y
+          lappend cuts {*}[cut_boxes [[$shape getTechVia] getBoxes] $v5 $x $y]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          foreach box [$sbox getViaBoxes] {
+            if {[$box getTechLayer] eq $v5} {
+              lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach cut $cuts {
+    lassign $cut x1 y1 x2 y2
+    if {$y2 > $strip_bottom} {
+      lappend strip_cuts [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$x1 / double($dbu)}] \
+        [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    }
+  }
+}
+set strip_cuts [lsort -unique $strip_cuts]
+puts "slice abstract: [llength $strip_cuts] V5 cuts of the slice obstructed in the strip of pins"
+
 # Draw each M6 supply pin as one box for each M5 strap of its net that it
 # crosses, reaching halfway to the next. The slice's current enters its M6
 # wires through the cuts at those straps; a drop analysis of the top puts a
@@ -271,6 +323,9 @@ foreach line $lines {
     lappend output "    LAYER M5 ;" [format "      RECT 0.000 0.000 %.3f %.3f ;" $width [expr {$height - 0.300}]] \
       {*}$strip_obstructions
     lappend output "    LAYER M6 ;" {*}$strips
+    if {[llength $strip_cuts] > 0} {
+      lappend output "    LAYER V5 ;" {*}$strip_cuts
+    }
     set in_obs 0
     set skip 0
   } elseif {$in_obs && [regexp {^LAYER (\S+)} $word -> layer]} {
