@@ -32,3 +32,6 @@ export NOISE_CURES_TCL := $(PROJECT_DIR)/tools/hooks/noise_cures.tcl
 export ROUTED_REPAIR_TCL := $(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 export LONG_NET_ROUTES_TCL := $(PROJECT_DIR)/tools/hooks/long_net_routes.tcl
 export STRIP_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/strip_clock.tcl
+export LONG_WIRE_REPEATERS_TCL := $(PROJECT_DIR)/tools/hooks/long_wire_repeaters.tcl
+export LATE_PATH_FIXES_TCL := $(PROJECT_DIR)/tools/hooks/late_path_fixes.tcl
+export PORT_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/port_clock.tcl

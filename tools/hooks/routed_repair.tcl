@@ -12,12 +12,32 @@ read_sdc $::env(CLOCK_TREE_SDC)
 # Clock the south strip with the rest of the registers
 source $::env(STRIP_CLOCK_TCL)
 
+# Pick the port budgets' reference register again on the balanced tree,
+# which moved 2,144 strip registers by 41 ps at the slow corner (run t43)
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# Repeat the long wires whose far ends are near the slew limit
+source $::env(LONG_WIRE_REPEATERS_TCL)
+
+# Price period higher than area in the routed repair. At the default price
+# the repair stopped at -37.7 ps with room left in the rows, taking 1 % of
+# period to be worth 1.9 % of area, with 88,518 um2 free in the rows
+# (run t43).
+set_opt_config -area_per_period $::env(ROUTED_AREA_PER_PERIOD)
+
 # Repair setup and hold on the extracted wires of the routed design and
 # route the changes, in rounds that are undone where they lose. Global
 # route's estimates left the top at -72.6 ps of setup and -7.1 ps of hold
 # once routed (run t29).
 repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
   -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
+# Bring the port registers' clocks within sign-off's port skew
+source $::env(PORT_CLOCK_TCL)
+
+# Take out hold buffers that late input paths no longer need, and buffer
+# slow clock gate enables
+source $::env(LATE_PATH_FIXES_TCL)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
