@@ -18,7 +18,9 @@
 # left, one more further up its path where every hold path through it keeps
 # that margin. A hold repair mends what these estimates leave short. A
 # clock gate's enable with over ENABLE_SLEW ps of slew gets a buffer
-# (ENABLE_BUFFER) beside its driver.
+# (ENABLE_BUFFER) beside its driver. The pin's slew is read as the timer's
+# slew_max property gives it, which is the fast scene's here (68 ps where
+# the slow scene's report gave 136 ps, run t45).
 set block [ord::get_db_block]
 set margin $::env(UNPAD_HOLD_MARGIN)
 set scenes [lmap one [sta::scenes] { $one name }]
