@@ -18,7 +18,9 @@
 # left, one more further up its path where every hold path through it keeps
 # that margin. A hold repair mends what these estimates leave short. A
 # clock gate's enable with over ENABLE_SLEW ps of slew gets a buffer
-# (ENABLE_BUFFER) beside its driver. The pin's slew is read as the timer's
+# (ENABLE_BUFFER) beside its driver, and the gate becomes its SLVT twin,
+# whose setup is shorter (the RVT gate asked 55 ps of a 38 ps enable
+# slope, run t48). The pin's slew is read as the timer's
 # slew_max property gives it, which is the fast scene's here (68 ps where
 # the slow scene's report gave 136 ps, run t45).
 set block [ord::get_db_block]
@@ -159,6 +161,21 @@ proc buffer_enable {pin} {
   return 1
 }
 
+# A clock gate of a slower threshold voltage swapped for its SLVT twin
+proc fast_gate {cell} {
+  set name [[$cell getMaster] getName]
+  if {![regexp {^(ICG\S+_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $cell swapMaster $twin
+  puts "late path fixes: [$cell getName] from $name to [$twin getName]"
+  return 1
+}
+
 # The first round's hold buffers: those of the chain that feeds an end
 # alone, the slowest first, while the end keeps the margin
 proc chain_buffers {iterm pin margin} {
@@ -190,6 +207,7 @@ for {set round 1} {$round <= $::env(LATE_PATH_ROUNDS)} {incr round} {
   follow_edits
   set removed {}
   set enables 0
+  set gates 0
   set blocked [dict create]
   set spent [dict create]
   foreach path $late {
@@ -204,6 +222,9 @@ for {set round 1} {$round <= $::env(LATE_PATH_ROUNDS)} {incr round} {
       if {$round == 1 && [get_property $pin slew_max] > $::env(ENABLE_SLEW)} {
         incr enables [buffer_enable $pin]
       }
+      # The gate itself at the lowest threshold voltage, which asks less
+      # setup of its enable: same footprint, so no wire changes
+      incr gates [fast_gate $cell]
       continue
     }
     if {$round == 1} {
@@ -262,7 +283,7 @@ for {set round 1} {$round <= $::env(LATE_PATH_ROUNDS)} {incr round} {
     remove_buffers {*}$removed
   }
   set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
-  puts "late path fixes: round $round, [llength $removed] hold buffers out, $enables enables buffered; $result"
+  puts "late path fixes: round $round, [llength $removed] hold buffers out, $enables enables buffered, $gates clock gates swapped; $result"
 }
 
 # Mend any hold path that the estimates above left short
