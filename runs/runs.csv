@@ -65,3 +65,13 @@ t42,wse,sign-off groups,sign-off,-85.9,,8.1,,,,,t34_top_long_wires.rst
 t43,wse,routed,functional,-37.7,-8349.9,10.1,6170,0,207573,,t34_top_long_wires.rst
 t43,wse,sign-off groups,sign-off,-44.0,,7.5,,,,,t34_top_long_wires.rst
 t43,wse,sign-off,sign-off,-44.0,-7797.0,7.5,6170,,207573,,t43_top_signoff.rst
+t45,wse,routed,functional,-41.0,-8622.2,10.0,6170,0,,,t45_top_late_paths.rst
+t45,wse,sign-off groups,sign-off,-44.2,-6649.0,,,,,,t45_top_late_paths.rst
+t46,wse,routed,functional,-36.8,-991.9,5.1,6170,0,,,t45_top_late_paths.rst
+t46,wse,sign-off groups,sign-off,-29.4,-614.8,3.8,,,,,t45_top_late_paths.rst
+t48,wse,routed,functional,-36.8,-605.6,8.8,6170,0,207541,,t45_top_late_paths.rst
+t48,wse,sign-off groups,sign-off,-29.1,-438.0,5.7,,,,,t45_top_late_paths.rst
+t49,wse,routed,functional,-36.8,-615.0,8.8,6170,0,207542,,t45_top_late_paths.rst
+t49,wse,sign-off groups,sign-off,-33.7,-448.0,5.7,,,,,t45_top_late_paths.rst
+t50,wse,routed,functional,-30.5,-532.3,8.8,6170,0,207544,,t45_top_late_paths.rst
+t50,wse,sign-off groups,sign-off,-26.3,-379.6,5.3,,,,,t45_top_late_paths.rst
