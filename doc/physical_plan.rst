@@ -110,7 +110,9 @@ The slice routes on M2 to M6 (clocks from M4). M6 runs east to west at a
 0.192 um, starting at 0.016 and 0.080 um. The track at 0.144 + 0.192 k is
 never made, so 1,395 of the 4,185 M6 tracks over a slice stay free for the
 top. The abstract obstructs M1 to M5 over the whole slice (but the 0.3 um
-strip of pins at the north edge). On M6 it obstructs only the slice's own
+strip of pins at the north edge, where it obstructs the slice's own M5
+shapes and V5 cuts, each by its outline: without the cuts, the top's router
+put five V5 cuts 33 nm from the slice's, run t43). On M6 it obstructs only the slice's own
 tracks: all of them when it is written from the placement, and only the
 pieces that hold metal when it is written from the routed slice. Writing
 the routed abstract stops with an error if any wire or via of the slice
@@ -329,8 +331,14 @@ A non-default rule of twice the width and spacing on these nets left
 80,804 violations in detailed routing (run t34), and the obstructions alone,
 with the wires closing in on the receive FIFO over the slice, left 111,487
 (run t35). Spreading alone left the wires packed in their columns, 437 far
-ends over the limit (run t39). With all four measures, 5 far ends remain
-over the limit at SS, the worst at 460 ps (run t43).
+ends over the limit (run t39). With all four measures, 5 far ends remained
+over the limit at SS, the worst at 460 ps (run t43), all on wires at a
+slice's edge beside a channel. There sign-off read the far end's slew 1.5
+times as high as the router's timer did on the same wire. After detailed
+routing, each long wire whose far end reads over 200 ps in the flow and
+that runs within 12 um of a channel gets a repeater in the channel halfway
+along, whose second half keeps the wires' layers: 29 wires in run t45, and
+no pin has been over the slew limit since (runs t45 to t50).
 
 Power grid
 ----------
@@ -516,6 +524,24 @@ Once routed, the constraints are read again on extracted wires, so that the
 port budgets count from the routed tree's mean arrival: the reference
 register picked when the tree was built stood about 40 ps off it, and the
 flow read +2.0 ps on the ports' paths where sign-off read -43.3 ps (run t32).
+They are read once more after the strip's clock is balanced.
+
+After the routed repair, each register on a port path whose clock arrives
+over 32 ps from the mean of all of them at the slow corner moves to a leaf
+of the same clock gate nearer the mean, or, if early, gets a BUFx2 in front
+of its clock pin (three in run t50; the farthest came from 39.9 to 29.7 ps
+in the flow). Sign-off allows 37 ps.
+
+A last routed step mends late paths that the repair leaves. The tree was
+built with 16,508 hold buffers, and on the routed tree many input paths
+keep far more hold than they need while they miss setup: for each end that
+misses setup, the hold buffers that feed it alone come out while its hold
+at the fast corner keeps 6 ps, and in two more rounds one buffer at a time
+further up, where every hold path through it keeps that margin; a hold
+repair then mends any end left short. A clock gate at a late enable becomes
+its SLVT twin of the same footprint, and a slow enable gets a buffer beside
+its driver. Sign-off's setup went from -44.2 ps on 322 ends (run t45) to
+-26.3 ps on 49 (run t50); the record is ``runs/t45_top_late_paths.rst``.
 
 Routed slice
 ------------
@@ -609,10 +635,10 @@ wires, where the crossing's detours lengthen them.
 Routed top
 ----------
 
-The top is routed on M2 to M7 with no router violation (run t32). Its
-routed repair on extracted wires ends at +2.0 ps of setup and +10.1 ps of
-hold in the flow's final report, and it holds 99,095 standard cells besides
-taps and fill, 23.2% of them SLVT.
+The top is routed on M2 to M7 with no router violation (runs t32 to t50).
+In run t50 its routed stage ends at -30.5 ps of setup and +8.8 ps of hold
+on extracted wires in the flow (sign-off reads -26.3 and +5.3 ps), with a
+cell area of 207,544 um2 and 24.9% of its cells SLVT.
 
 .. image:: images/wse_routed.png
    :width: 100%
@@ -620,11 +646,15 @@ taps and fill, 23.2% of them SLVT.
 Open items
 ----------
 
-Global route before detailed routing still leaves about 8,100 tracks of
+Global route before detailed routing still leaves 6,170 tracks of
 overflow at the top, all within the router's reserve, which detailed
-routing then fills without a violation. Flat timing between registers
-across the levels meets at both corners (+3.0 ps setup at SS, +9.0 ps hold
-at FF, run t32). Every slack through an SRAM rests on its typical-only view
+routing then fills without a violation. Setup misses by 26.3 ps at sign-off
+(run t50), on clock gate enables whose gates are clocked 160 to 190 ps
+ahead of their registers, on the strips' bits into the switch's arbiters
+570 um away, on the activation store's counters behind shared hold
+buffers and on the switch crossing. Flat timing between registers across
+the levels misses by 19.9 ps at SS on the same crossing and arbiter paths,
+and meets hold (+9.0 ps at FF). Every slack through an SRAM rests on its typical-only view
 derated by 10%.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
