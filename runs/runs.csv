@@ -75,3 +75,4 @@ t49,wse,routed,functional,-36.8,-615.0,8.8,6170,0,207542,,t45_top_late_paths.rst
 t49,wse,sign-off groups,sign-off,-33.7,-448.0,5.7,,,,,t45_top_late_paths.rst
 t50,wse,routed,functional,-30.5,-532.3,8.8,6170,0,207544,,t45_top_late_paths.rst
 t50,wse,sign-off groups,sign-off,-26.3,-379.6,5.3,,,,,t45_top_late_paths.rst
+t51,wse,global route,functional,-152.1,,,,,,,t45_top_late_paths.rst

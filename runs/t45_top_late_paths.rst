@@ -158,3 +158,15 @@ that each mirrored cell stood a row (0.27 um) off its place;
 sign-off's LVS of run t48 then failed with 516,992 cells out of place, and
 that run was stopped. The GDS of run t50 was merged again in ``build/``,
 where the merge finds its LEFs, before its sign-off run.
+
+Run t51: strip valid and first bits as long wires (stopped)
+-----------------------------------------------------------
+
+Run t50's worst path runs from ``g_rx[3].u_rx.strip_valid`` through seven
+repair buffers down a channel to the switch's arbiters. Run t51 gave the
+strips' valid and first bits the long wires' treatment (``LONG_NETS`` on the
+command line; 2,056 wires in place of 2,048) and ran the whole flow. The
+placement moved: global route read -152.1 ps at the slow corner, on
+``u_result.res_credit[0]`` to ``u_slice0/res_credit``, and the routed repair
+stood at -170.1 ps with 16 pins over a limit after two rounds, when the run
+was stopped. The setting was not kept.
