@@ -17,7 +17,7 @@ store (eight SRAMs), the result assembly and the register port.
 
 ![Routed top with its four slices](doc/images/wse_routed.png)
 
-*Routed top level with its four slices, run t43 of `runs/`.*
+*Routed top level with its four slices, run t50 of `runs/`.*
 
 ## Status
 
@@ -25,16 +25,19 @@ The design is **not signed off**. Both levels are routed with no router
 violation and have GDS. The slice `wse_slice` is signed off: its whole
 sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
 9d08943, and recorded its figures in `runs/signoff.csv`. The top is routed,
-repaired on its extracted wires and filled in run t43 (flow at commit
-bf5368b; `runs/t34_top_long_wires.rst`). Sign-off's electrical and slack
-groups on it fail on 5 far ends of the strip-to-FIFO wires over the slew
-limit and on setup (-44.0 ps, the activation input into its write clock
-gate), and port skew at the slow corner is 38.8 ps against 37 (16 of 2,983
-port registers over); run t32's shorts at slice pins and IR drop (8.1%) are
-mended (LVS passes, drop 1.30% VDD and 1.39% VSS). The top's whole sign-off
-run on t43 passed 25 groups and failed DRC on 5 V5 spacing markers at the
-slices' north edge (`runs/t43_top_signoff.rst`). Each miss is in `signoff/pending`. The RTL is frozen
-(see below).
+repaired on its extracted wires and filled in run t50 (flow at commit
+1668f4b; `runs/t45_top_late_paths.rst`). Its whole sign-off run
+(`runs/t50_top_signoff.rst`) passed 27 groups, DRC and LVS among them (no V5
+marker; the deck ran on 628 of 3,139 windows), and electrical (no pin over
+the slew limit). It fails on setup (-26.3 ps at
+SS, 49 ends, from -44.0 ps and 323 ends in run t43) and on port skew at the
+slow corner (40.4 ps against 37, 16 of 2,983 port registers over). Since
+run t43 the slice's abstract obstructs its own V5 cuts in its pin strip,
+long wires near the slew limit get a repeater in a channel, and a last
+routed step takes hold buffers out of late input paths, swaps clock gates
+at late enables for their SLVT twins and holds port registers near their
+mean clock. Each miss is in `signoff/pending`. The RTL is frozen (see
+below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
@@ -42,46 +45,47 @@ protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
 abstract used at the top, equivalence of the layout netlists, and the
 floorplan, reset, scan and route checks. Open: the items in
-`signoff/pending`, flat timing at the slow corner (-21.8 ps between
+`signoff/pending`, flat timing at the slow corner (-19.9 ps between
 registers), a whole `make signoff` run, and the two late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
 | block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 9d08943, sign-off bench, run s10 |
 | slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
-| bench runs | all pass | 12 of 12, 15 of 15 sign-off items | 9d08943, run s10 |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | 9d08943, runs s10 and t43 |
+| bench runs | all pass | 12 of 12, 16 of 16 sign-off items | 9d08943, runs s10 and t50 |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s10 and t50 |
 | line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | ebe54a4 and eaac729, sign-off mutants; top again in run t43 |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | sign-off mutants, runs t50 and s10 |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
-| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t43 |
+| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t50 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
-| top routed setup / hold, flow's routed repair on extracted wires | no violation | -37.7 / +10.1 ps | run t43, open |
-| top routed setup / hold, sign-off | no violation | setup -44.0 ps (SS, func), hold +7.5 ps | run t43, sign-off slack, open |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup -21.8 ps (SS, func), hold +9.0 ps (FF) | run t43, open |
+| top routed setup / hold, flow's routed stage on extracted wires | no violation | -30.5 / +8.8 ps | run t50, open |
+| top routed setup / hold, sign-off | no violation | setup -26.3 ps (SS, func; 49 of 43,201 ends), hold +5.3 ps | run t50, sign-off slack, open |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup -19.9 ps (SS, func), hold +9.0 ps (FF) | run t50, open |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| top port skew, registers on port paths from their mean | 37 ps at most | 38.8 ps at SS (16 registers over), TT and FF pass | run t43, sign-off clocks, open |
-| router violations | none | slice 0, top 0 | runs s07, t43 |
-| top slew at every pin | 320 ps at most | 5 pins over at SS (460 ps worst), 4 at TT, 3 at FF, at far ends of the long wires (1,065 in run t32) | run t43, sign-off electrical, open |
-| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t43, open |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 24.8% | runs s07, t43 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass (3 shorts in run t32), DRC 5 V5 spacing markers at the slices' edge (628 of 3,139 windows) | runs s10, t43, open |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.30% VDD, 1.39% VSS (8.09% in run t32) | runs s10, t43 |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t43 |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t43 |
+| top port skew, registers on port paths from their mean | 37 ps at most | 40.4 ps at SS (16 registers over), TT and FF pass | run t50, sign-off clocks, open |
+| router violations | none | slice 0, top 0 | runs s07, t50 |
+| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t50, sign-off electrical |
+| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50, open |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 24.9% | runs s07, t50 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows; 5 V5 spacing markers in run t43) | runs s10, t50 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.30% VDD, 1.39% VSS | runs s10, t50 |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t50 |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t50 |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
 `make signoff` has not yet been run as one command from a clean checkout;
-it now runs the slice's sign-off beside the top's layout. Its parts were run
-on this commit's flow: both levels built to GDS, the slice's sign-off run
-s10, the top's sign-off run on t43, and `make checks`, which passed but for
-flat timing at the slow corner in the functional mode (setup -21.8 ps
-between registers, -26.5 ps with the ports; the scan shift and reset of both
-final netlists, the SLVT share and the floorplan checks pass).
+it runs the slice's sign-off beside the top's layout. Its parts were run
+on this commit's flow: both levels built to GDS (the top in run t50), the
+slice's sign-off run s10, the top's sign-off run on t50, and `make checks`,
+which passed but for flat timing at the slow corner in the functional mode
+(setup -19.9 ps between registers, on the switch crossing and the strips'
+bits into the arbiters; the scan shift and reset of both final netlists,
+the SLVT share and the floorplan checks pass).
 
 The open items, each with its figure, are in `signoff/pending`.
 
