@@ -20,7 +20,10 @@ row for port skew. Groups as they finished:
    PASS  rtl          6 of 6 items passed, 546 s
    PASS  bench        16 of 16 items passed, 753 s
    PASS  equiv        6 of 6 items passed, 765 s
-   PASS  electrical   (no pin over a limit at any corner)
+   PASS  macros       11 of 11 items passed, 1177 s
+   PASS  coverage     3 of 3 items passed, 1211 s
+   PASS  electrical   13 of 13 items passed, 1309 s
+   PASS  parasitics   3 of 3 items passed, 1312 s
    OPEN  slack        35 of 36 items passed, 1315 s
            fail setup/func/SS: -0.026282 ns (at least 0), g_rx[3].u_rx.strip_valid$_DFF_P_/QN to u_switch.g_slice[3].u_arbiter.request[3]$_DFF_P_/D; 49 of 43201 endpoints miss, by 0.3796 ns in all [open]
    PASS  corners      11 of 11 items passed, 1315 s
@@ -42,9 +45,6 @@ row for port skew. Groups as they finished:
    PASS  goals        1 of 1 items passed, 0 s
    figures: setup_slack_ns=-0.026282 hold_slack_ns=0.005304 cell_area_um2=14737 power_mw=679.46
    SIGNOFF FAIL wse (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
-
-The electrical group's line is left out of the log excerpt above; its
-items all passed, as in the group runs of t46, t48 and t50.
 
 IR drop is 1.30% on VDD and 1.39% on VSS (limit 1.5%), both at
 ``clkbuf_leaf_107_clk``. Mutants: 26 of 30 and 19 of 20 caught, as in run
