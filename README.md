@@ -24,7 +24,9 @@ store (eight SRAMs), the result assembly and the register port.
 The design is **not signed off**. Both levels are routed with no router
 violation and have GDS. The slice `wse_slice` is signed off: its whole
 sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
-9d08943, and recorded its figures in `runs/signoff.csv`. The top is routed,
+9d08943, and recorded its figures in `runs/signoff.csv`; its layout is
+unchanged since, and its abstract now also obstructs its own V5 cuts in
+its pin strip (commit 36c2d04). The top is routed,
 repaired on its extracted wires and filled in run t50 (flow at commit
 1668f4b; `runs/t45_top_late_paths.rst`). Its whole sign-off run
 (`runs/t50_top_signoff.rst`) passed 27 groups, DRC and LVS among them (no V5
@@ -32,11 +34,11 @@ marker; the deck ran on 628 of 3,139 windows), and electrical (no pin over
 the slew limit). It fails on setup (-26.3 ps at
 SS, 49 ends, from -44.0 ps and 323 ends in run t43) and on port skew at the
 slow corner (40.4 ps against 37, 16 of 2,983 port registers over). Since
-run t43 the slice's abstract obstructs its own V5 cuts in its pin strip,
-long wires near the slew limit get a repeater in a channel, and a last
+run t43 long wires near the slew limit get a repeater in a channel, and a last
 routed step takes hold buffers out of late input paths, swaps clock gates
-at late enables for their SLVT twins and holds port registers near their
-mean clock. Each miss is in `signoff/pending`. The RTL is frozen (see
+at late enables for their SLVT twins and moves port registers that stray
+from their mean clock on the flow's own timing, which reads the 16 over
+the limit about 15 ps nearer the mean than sign-off does. Each miss is in `signoff/pending`. The RTL is frozen (see
 below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
