@@ -61,7 +61,7 @@ registers over, the same register and count as run t43. The routed stage's
 port clock step read that register at 621.8 ps against a mean of 601.0 ps
 (+20.8 ps) on the flow's own extraction and session, and the farthest port
 register at 29.7 ps, so it moved none of the 16. Sign-off reads the south
-strip's credit registers about 15 ps later against the mean than the flow
+strip's credit register about 20 ps later against the mean than the flow
 does; the cause of that difference is not found yet. The pending row for
 port skew had been dropped before this run on the flow's figure, so the
 group fails rather than stands open; the row is back in

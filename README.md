@@ -37,8 +37,8 @@ slow corner (40.4 ps against 37, 16 of 2,983 port registers over). Since
 run t43 long wires near the slew limit get a repeater in a channel, and a last
 routed step takes hold buffers out of late input paths, swaps clock gates
 at late enables for their SLVT twins and moves port registers that stray
-from their mean clock on the flow's own timing, which reads the 16 over
-the limit about 15 ps nearer the mean than sign-off does. Each miss is in `signoff/pending`. The RTL is frozen (see
+from their mean clock on the flow's own timing, which reads the worst of the 16
+(crd_slot[14]) about 20 ps nearer the mean than sign-off does. Each miss is in `signoff/pending`. The RTL is frozen (see
 below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
