@@ -35,3 +35,4 @@ export STRIP_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/strip_clock.tcl
 export LONG_WIRE_REPEATERS_TCL := $(PROJECT_DIR)/tools/hooks/long_wire_repeaters.tcl
 export LATE_PATH_FIXES_TCL := $(PROJECT_DIR)/tools/hooks/late_path_fixes.tcl
 export PORT_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/port_clock.tcl
+export REFERENCE_VIEW_TCL := $(PROJECT_DIR)/tools/hooks/reference_view.tcl

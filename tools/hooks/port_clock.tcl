@@ -1,17 +1,28 @@
 # Port register clocks
 
 # Sign-off holds every register on a port path within 5 % of the period
-# (37 ps) of their mean clock arrival, at each corner. On the routed tree of
-# run t43, 16 of 2,983 were over at the slow corner, as late as +38.8 ps
-# (g_rx[3].u_rx.crd_slot[14]). Each port register more than
-# PORT_CLOCK_TOLERANCE ps from the mean at the slow scene is moved: a late
-# one to the leaf clock net within PORT_CLOCK_REACH um, behind the same clock
-# gate, whose registers arrive nearest the mean; an early one behind a delay
-# buffer (PORT_CLOCK_BUFFER), one a round.
+# (37 ps) of the mean clock arrival at all the clock's registers, at each
+# corner ('signoff help timing': port budgets count from the mean clock
+# arrival at the registers). On the routed tree of run t50, 16 of 2,983 were
+# over at the slow corner, as late as +40.4 ps (g_rx[3].u_rx.crd_slot[14]).
+# This step had taken the mean of the port registers alone, which stood
+# 7.9 ps later than that of all registers (603.8 against 595.9 ps), and read
+# the flow's own extraction, which put the strip's registers up to 14.5 ps
+# earlier than sign-off's; it read that register at +20.8 ps and moved none.
+# It now runs on the reference extraction and takes the mean of all the
+# clock's edge-triggered registers outside the blocks.
+#
+# Each port register more than PORT_CLOCK_TOLERANCE ps from that mean at the
+# slow scene is corrected. An early one gets a delay buffer
+# (PORT_CLOCK_BUFFER) in front of its clock pin. A late one's leaf is made
+# faster: its buffer takes the next size of PORT_CLOCK_SIZES, one at a time,
+# and if that is not enough, its input moves one level up the tree, past
+# the buffer that drove it. Moving late registers onto an earlier leaf
+# nearby did not serve: in run t54, 16 moved onto one leaf of 8, which then
+# clocked them all 12 ps later, and 19 registers were over where 16 had been.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tolerance $::env(PORT_CLOCK_TOLERANCE)
-set reach [expr {round($::env(PORT_CLOCK_REACH) * $dbu)}]
 set scene slow
 
 # A pin's clock arrival, midway between early and late, as sign-off takes it
@@ -51,24 +62,6 @@ proc port_registers {} {
   return [dict keys $found]
 }
 
-# The cell at the head of a clock net's buffers: a clock gate, or "" at the
-# port
-proc clock_head {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 proc clock_pin {inst} {
   return [get_pins "[$inst getName]/CLK"]
 }
@@ -84,9 +77,27 @@ proc arrivals {registers scene} {
   return $found
 }
 
-proc spread {times} {
-  set values [dict values $times]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+# The mean clock arrival at all the clock's registers
+proc register_mean {scene} {
+  set values {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set time [clock_arrival $pin $scene]
+    if {$time ne ""} {
+      lappend values $time
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 55 "port clock: no register of clk has an arrival"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc spread {times scene} {
+  set mean [register_mean $scene]
   set worst 0.0
   dict for {inst time} $times {
     set worst [expr {max($worst, abs($time - $mean))}]
@@ -99,48 +110,43 @@ if {[llength $registers] == 0} {
   utl::error FLW 54 "port clock: no register on a port path"
 }
 set times [arrivals $registers $scene]
-lassign [spread $times] mean worst
-puts [format "port clock: %d port registers, mean %.1f ps, farthest %.1f ps" [dict size $times] $mean $worst]
+lassign [spread $times $scene] mean worst
+puts [format "port clock: %d port registers, register mean %.1f ps, farthest %.1f ps" [dict size $times] $mean $worst]
 
-# Leaf clock nets: driven by a buffer and loading registers, with the mean
-# arrival of their registers, their middle and their clock gate
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  set driver ""
+# The buffer that drives a net, or ""
+proc net_buffer {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
-      lappend sinks [$iterm getInst]
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return ""
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
-    continue
-  }
-  set sink_times [lmap sink [lrange $sinks 0 7] { clock_arrival [clock_pin $sink] $scene }]
-  set sink_times [lsearch -all -inline -not -exact $sink_times ""]
-  if {[llength $sink_times] == 0} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  lappend leaves [list $net [expr {[tcl::mathop::+ {*}$sink_times] / double([llength $sink_times])}] \
-    $x $y [clock_head $net] [llength $sinks]]
+  return ""
 }
-puts "port clock: [llength $leaves] leaf clock nets"
+
+# The latest arrival among a leaf's port registers
+proc leaf_latest {insts scene} {
+  set latest ""
+  foreach inst $insts {
+    set time [clock_arrival [clock_pin $inst] $scene]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
 
 follow_edits
-set moved 0
 set delayed 0
+set late_leaves [dict create]
 dict for {inst time} $times {
   set offset [expr {$time - $mean}]
   if {abs($offset) <= $tolerance} {
     continue
   }
-  set clock_iterm [$inst findITerm CLK]
   if {$offset < 0} {
     # Early: one delay buffer in front of the clock pin
     insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins [list [clock_pin $inst]] \
@@ -149,35 +155,62 @@ dict for {inst time} $times {
     puts [format "port clock: %s at %+.1f ps, delayed" [$inst getName] $offset]
     continue
   }
-  # Late: the nearest-to-mean leaf behind the same gate, within reach
-  set current [$clock_iterm getNet]
-  set head [clock_head $current]
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_time leaf_x leaf_y leaf_head count
-    if {$net eq $current || $leaf_head ne $head || $count >= $::env(PORT_CLOCK_FANOUT)} {
-      continue
-    }
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
-      continue
-    }
-    set gap [expr {abs($leaf_time - $mean)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $net $leaf_time]
-    }
-  }
-  if {$best eq "" || [lindex $best 2] >= $time} {
-    puts [format "port clock: %s at %+.1f ps, no earlier leaf within reach" [$inst getName] $offset]
+  dict lappend late_leaves [[$inst findITerm CLK] getNet] $inst
+}
+
+# Late: a faster leaf buffer, then a leaf one level further up
+set resized 0
+set raised 0
+dict for {net insts} $late_leaves {
+  set leaf [net_buffer $net]
+  if {$leaf eq ""} {
+    puts "port clock: [$net getName] is not driven by a buffer"
     continue
   }
-  $clock_iterm disconnect
-  $clock_iterm connect [lindex $best 1]
-  incr moved
-  puts [format "port clock: %s at %+.1f ps, moved to %s at %.1f ps" [$inst getName] $offset \
-    [[lindex $best 1] getName] [lindex $best 2]]
+  set latest [leaf_latest $insts $scene]
+  set start $latest
+  set size [lsearch -exact $::env(PORT_CLOCK_SIZES) [[$leaf getMaster] getName]]
+  set larger [lrange $::env(PORT_CLOCK_SIZES) [expr {$size + 1}] end]
+  if {$size < 0 || [$leaf isDoNotTouch]} {
+    set larger {}
+  }
+  foreach master_name $larger {
+    if {$latest - $mean <= $tolerance} {
+      break
+    }
+    set old [$leaf getMaster]
+    $leaf swapMaster [[ord::get_db] findMaster $master_name]
+    set time [leaf_latest $insts $scene]
+    if {$time >= $latest} {
+      $leaf swapMaster $old
+      break
+    }
+    set latest $time
+    incr resized
+  }
+  if {$latest - $mean > $tolerance} {
+    set input [$leaf findITerm A]
+    set upper_net [$input getNet]
+    set upper [net_buffer $upper_net]
+    if {$upper ne ""} {
+      set higher_net [[$upper findITerm A] getNet]
+      $input disconnect
+      $input connect $higher_net
+      set time [leaf_latest $insts $scene]
+      if {$time >= $latest} {
+        $input disconnect
+        $input connect $upper_net
+      } else {
+        set latest $time
+        incr raised
+      }
+    }
+  }
+  puts [format "port clock: %s, %d late port registers, latest %+.1f ps, now %+.1f ps with %s on %s" \
+    [$net getName] [llength $insts] [expr {$start - $mean}] [expr {$latest - $mean}] \
+    [[$leaf getMaster] getName] [[[$leaf findITerm A] getNet] getName]]
 }
 set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
 set times [arrivals $registers $scene]
-lassign [spread $times] mean worst
-puts [format "port clock: %d moved, %d delayed; mean %.1f ps, farthest %.1f ps; %s" $moved $delayed $mean $worst $result]
+lassign [spread $times $scene] mean worst
+puts [format "port clock: %d leaf buffers resized, %d leaves raised, %d registers delayed; register mean %.1f ps, farthest %.1f ps; %s" $resized $raised $delayed $mean $worst $result]

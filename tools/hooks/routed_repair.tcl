@@ -32,12 +32,13 @@ set_opt_config -area_per_period $::env(ROUTED_AREA_PER_PERIOD)
 repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
   -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
-# Bring the port registers' clocks within sign-off's port skew
-source $::env(PORT_CLOCK_TCL)
-
 # Take out hold buffers that late input paths no longer need, and buffer
 # slow clock gate enables
 source $::env(LATE_PATH_FIXES_TCL)
+
+# Bring the port registers' clocks within sign-off's port skew, and swap
+# threshold voltages on late paths, on the reference extraction
+source $::env(REFERENCE_VIEW_TCL)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
