@@ -139,9 +139,28 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
 puts "reference view: routed, on the layout tool's extraction: $result"
 
-# The routed result on the reference extraction
+# The routed result on the reference extraction. The constraints are read
+# again first, so that the port budgets take their reference register on
+# these figures, as sign-off's session does: with the register picked on the
+# layout tool's figures, this step read -2.55 ps where a fresh session read
+# +0.51 ps (run t55). The figures go to 5_2_reference.json for the route
+# check.
 reference_extraction last
+read_sdc $::env(CLOCK_TREE_SDC)
 set times [arrivals $registers slow]
 lassign [spread $times slow] mean worst
-puts [format "reference view: port registers' clocks at the slow scene, register mean %.1f ps, farthest %.1f ps" \
-  $mean $worst]
+proc worst_slack {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 4]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    utl::error FLW 62 "reference view: can't read the worst $side slack from: $text"
+  }
+  return $slack
+}
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "reference view: last, setup %.2f ps, hold %.2f ps, port registers' clocks at the slow scene %.1f ps from the register mean %.1f ps" \
+  $setup $hold $worst $mean]
+set sink [open $::env(LOG_DIR)/5_2_reference.json w]
+puts $sink [format "{\n  \"reference__timing__setup__ws\": %.4f,\n  \"reference__timing__hold__ws\": %.4f,\n  \"reference__clock__port_skew__slow\": %.4f\n}" \
+  $setup $hold $worst]
+close $sink
