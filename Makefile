@@ -98,14 +98,23 @@ abstract-slice-corner:
 # Hand the furthest stage to sign-off as DEF, with the synthesized netlist
 FINAL_STAGE ?= 3_place
 
+# A routed stage's parasitics, for flat timing, come from the reference
+# extraction, which is sign-off's
+include flow/extract.mk
+EXTRACT_LEFS_wse_slice = $(CELL_LEFS)
+EXTRACT_LEFS_wse = $(CELL_LEFS) $(BUILD)/wse_slice/final/wse_slice.lef
+
 final-%:
 	mkdir -p $(BUILD)/$*/final
 	DEF_SOURCE=$(BUILD)/$*/results/asap7/$*/base/$(FINAL_STAGE).odb DEF_OUTPUT=$(BUILD)/$*/final/$*.def \
-	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v $(if $(filter 5% 6%,$(FINAL_STAGE)),SPEF_OUTPUT=$(BUILD)/$*/final/$*.spef \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules) \
+	  NETLIST_OUTPUT=$(BUILD)/$*/final/$*.v \
 	  $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(BUILD)/$*/final/def.log 2>&1
 	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*_synth.v
 	grep "def:" $(BUILD)/$*/final/def.log
+	$(if $(filter 5% 6%,$(FINAL_STAGE)),EXTRACT_LEFS="$(EXTRACT_LEFS_$*)" EXTRACT_DEF=$(BUILD)/$*/final/$*.def \
+	  EXTRACT_SPEF=$(BUILD)/$*/final/$*.spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(REFERENCE_EXTRACTOR) -threads $(THREADS) -exit flow/scripts/reference_extract.tcl \
+	  > $(BUILD)/$*/final/spef.log 2>&1 && grep "reference extraction:" $(BUILD)/$*/final/spef.log)
 
 # Top
 $(TOP_FILES): FORCE

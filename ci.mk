@@ -55,7 +55,7 @@ route-check-slice:
 	python3 flow/checks/route_check.py wse_slice $(BUILD)/wse_slice/logs/asap7/wse_slice/base signoff/pending
 
 route-check-top:
-	python3 flow/checks/route_check.py wse $(BUILD)/wse/logs/asap7/wse/base signoff/pending
+	python3 flow/checks/route_check.py wse $(BUILD)/wse/logs/asap7/wse/base signoff/pending --reference
 
 # Prove the netlists of the last stage that the flow reached
 ci-equivalence:

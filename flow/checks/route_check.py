@@ -28,10 +28,11 @@ def pending_rows(pending, level):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: route_check.py LEVEL LOG_FOLDER PENDING")
+    if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "--reference"):
+        print("usage: route_check.py LEVEL LOG_FOLDER PENDING [--reference]")
         return 1
-    level, logs, pending = sys.argv[1:]
+    level, logs, pending = sys.argv[1:4]
+    reference = len(sys.argv) == 5
     listed = pending_rows(pending, level)
     failed = 0
 
@@ -43,9 +44,17 @@ def main():
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'}  {key:34s} {value:.0f}{' (listed as pending)' if value and covered else ''}")
 
-    # Check the final report's worst slacks
-    for key in ("finish__timing__setup__ws", "finish__timing__hold__ws"):
-        value = metric(f"{logs}/6_report.json", key)
+    # Check the worst slacks: the final report's, or with --reference those
+    # that the routed stage read on the open extractor's figures, which are
+    # sign-off's (the layout tool's own extraction differs from them)
+    if reference:
+        source = f"{logs}/5_2_reference.json"
+        keys = ("reference__timing__setup__ws", "reference__timing__hold__ws")
+    else:
+        source = f"{logs}/6_report.json"
+        keys = ("finish__timing__setup__ws", "finish__timing__hold__ws")
+    for key in keys:
+        value = metric(source, key)
         covered = any(row.startswith(f"{level}:slack") for row in listed)
         ok = value >= 0 or covered
         failed += not ok

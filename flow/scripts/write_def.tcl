@@ -24,10 +24,3 @@ if {[info exists ::env(NETLIST_OUTPUT)]} {
   write_verilog $::env(NETLIST_OUTPUT)
   puts "def: wrote $::env(NETLIST_OUTPUT)"
 }
-
-# Extract the routed wires for flat timing across the levels
-if {[info exists ::env(SPEF_OUTPUT)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(SPEF_OUTPUT)
-  puts "def: wrote $::env(SPEF_OUTPUT)"
-}

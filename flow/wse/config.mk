@@ -123,10 +123,6 @@ export PORT_CLOCK_SIZES = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
-# Last corrections on the open extractor's figures, which are sign-off's:
-# the cuts' resistances in ohms are the platform's RC settings (setRC.tcl
-# gives them in kilohms)
-export REFERENCE_EXTRACTOR = openroad
-export REFERENCE_EXTRACT_TCL = $(FLOW_DIR)/scripts/reference_extract.tcl
-export EXTRACT_VIA_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+# Last corrections on the open extractor's figures, which are sign-off's
+include $(FLOW_DIR)/extract.mk
 export REFERENCE_SETUP_MARGIN = 5
