@@ -199,10 +199,12 @@ proc chain_buffers {iterm pin margin} {
   return $taken
 }
 
-for {set round 1} {$round <= $::env(LATE_PATH_ROUNDS)} {incr round} {
-  set late [find_timing_paths -path_delay max -scene slow -slack_max 0 -group_path_count 100000 \
+# The caller sets late_path_slack (ps: the ends under it count as late) and
+# late_path_rounds
+for {set round 1} {$round <= $late_path_rounds} {incr round} {
+  set late [find_timing_paths -path_delay max -scene slow -slack_max $late_path_slack -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack]
-  puts "late path fixes: round $round, [llength $late] ends miss setup"
+  puts "late path fixes: round $round, [llength $late] ends under $late_path_slack ps of setup"
 
   follow_edits
   set removed {}

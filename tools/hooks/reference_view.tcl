@@ -11,11 +11,27 @@
 # threshold voltage swaps of 61 cells alone left -5.9 ps at 4 ends.
 #
 # This step writes the layout as DEF, has the open tool extract it
-# (flow/scripts/reference_extract.tcl), reads the result at both scenes and
-# then makes the last corrections on it: port register clocks (which move
-# clock pins and so route again), then, on a fresh extraction, threshold
-# voltage swaps on late paths, which keep each cell's footprint and so its
-# wires. Both scenes read the one set of rules that the platform has.
+# (flow/scripts/reference_extract.tcl), reads the result at both scenes,
+# reads the constraints again so that the port budgets take their reference
+# register on these figures, and then makes the last corrections on them:
+#
+# 1. port register clocks (port_clock.tcl), which change the tree and so
+#    route again;
+# 2. on a fresh extraction, a delay buffer in front of a clock gate whose
+#    enable misses REFERENCE_SETUP_MARGIN, where that leaves the gate's own
+#    registers more slack than the enable had;
+# 3. hold buffers taken out of paths under the margin (late_path_fixes.tcl,
+#    one round);
+# 4. on a fresh extraction, threshold voltage swaps and sizing on the paths
+#    under the margin, every cell on a path still under it (port buffers
+#    and end registers too) to its SLVT twin where hold keeps
+#    UNPAD_HOLD_MARGIN, and hold repair.
+#
+# The margin covers the register that sign-off's session takes as the port
+# budgets' reference: in run t55 it was 4.2 ps later than the one this
+# session took, and every input path read that much less there (-3.8 ps at
+# g_rx[1].u_rx.u_strip_gate.u_icg/ENA, +0.5 ps here). Both scenes read the
+# one set of rules that the platform has.
 
 proc reference_extraction {tag} {
   set def $::env(RESULTS_DIR)/5_2_reference.def
@@ -37,6 +53,7 @@ proc reference_extraction {tag} {
     read_spef -corner $scene $spef
   }
   file delete $def
+  read_sdc $::env(CLOCK_TREE_SDC)
   puts [format "reference view: %s extraction read in %d s" $tag [expr {[clock seconds] - $start}]]
   report_worst_slack -max
   report_worst_slack -min
@@ -48,14 +65,199 @@ reference_extraction first
 # Port register clocks on the reference figures
 source $::env(PORT_CLOCK_TCL)
 
-# Threshold voltage swaps on the late paths, on a fresh extraction of the
-# routed changes, then hold repair: a port register moved to an earlier leaf
-# lost its input's hold (d2d3_rx_valid to g_rx[3].u_rx.strip_valid, -6.0 ps
-# at the fast corner, run t52)
 reference_extraction second
+set margin $::env(REFERENCE_SETUP_MARGIN)
+
+# Clock gates whose enable misses the margin. The gate's registers are
+# those behind its GCLK (strip_sinks, from strip_clock.tcl); their worst
+# launch is the least setup slack at their outputs.
+proc gate_registers {gate} {
+  return [lsort -unique [lmap iterm [strip_sinks [[$gate findITerm GCLK] getNet]] { $iterm getInst }]]
+}
+
+proc worst_launch {insts} {
+  set worst ""
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc farthest_port_register {insts registers mean scene} {
+  set farthest 0.0
+  foreach inst $insts {
+    if {[lsearch -exact $registers $inst] >= 0} {
+      set time [clock_arrival [clock_pin $inst] $scene]
+      if {$time ne ""} {
+        set farthest [expr {max($farthest, abs($time - $mean))}]
+      }
+    }
+  }
+  return $farthest
+}
+
+# The first buffer up a clock net's driver chain that is no buffer: a clock
+# gate, or "" at the port
+proc clock_head {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A gate's figure of merit: the least of its enable's slack and its
+# registers' worst launch
+proc gate_score {enable insts} {
+  set score [get_property $enable slack_max]
+  set launch [worst_launch $insts]
+  if {$launch ne ""} {
+    set score [expr {min($score, $launch)}]
+  }
+  return $score
+}
+
+# Later clocks for a gate: a delay buffer in front of its clock pin, or the
+# pin moved to a clock net nearby, of the same branch of the tree, whose
+# driver switches GATE_CLOCK_STEP ps (3 to 14) later. In run t57 the buffer
+# gave 16 ps, which cost the strip's registers 20 ps of launch.
+proc gate_trials {gate clock_net reach} {
+  set trials {}
+  set pin [get_pins "[$gate getName]/CLK"]
+  set now [clock_arrival $pin slow]
+  if {$now eq ""} {
+    return [list buffer]
+  }
+  lassign [$gate getLocation] x y
+  set head [clock_head $clock_net]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach || [clock_head $net] ne $head} {
+      continue
+    }
+    set time [clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow]
+    if {$time eq ""} {
+      continue
+    }
+    set step [expr {$time - $now}]
+    if {$step >= 3.0 && $step <= 14.0} {
+      lappend found [list [expr {abs($step - $::env(GATE_CLOCK_STEP))}] $net $step]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 0 $found] 0 3] {
+    lappend trials [lindex $entry 1]
+  }
+  # The buffer last, since taking it out again may leave the pin on a new net
+  lappend trials buffer
+  return $trials
+}
+
 follow_edits
-repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves \
-  -setup_margin $::env(REFERENCE_SETUP_MARGIN) -hold_margin $::env(UNPAD_HOLD_MARGIN)
+set skewed 0
+set gate_mean ""
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach path [find_timing_paths -path_delay max -scene slow -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$end eq "" || $end eq "NULL" || [[$end getMTerm] getName] ne "ENA" ||
+      ![string match "ICG*" [[[$end getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [$end getInst]
+  set enable [get_pins "[$gate getName]/ENA"]
+  set clock_iterm [$gate findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  set insts [gate_registers $gate]
+  set before [gate_score $enable $insts]
+  if {$gate_mean eq ""} {
+    set gate_mean [register_mean slow]
+  }
+  set best ""
+  foreach trial [gate_trials $gate $clock_net [expr {round($::env(GATE_CLOCK_REACH) * $dbu)}]] {
+    if {$trial eq "buffer"} {
+      set buffer [insert_buffer -buffer_cell $::env(GATE_CLOCK_BUFFER) \
+        -load_pins [list [get_pins "[$gate getName]/CLK"]] -buffer_name gate_clock_delay -net_name gate_clock]
+      if {[catch {get_full_name $buffer} buffer_name]} {
+        set buffer_name $buffer
+      }
+      set label "a delay buffer"
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $trial
+      set label [$trial getName]
+    }
+    set score [gate_score $enable $insts]
+    set farthest [farthest_port_register $insts $registers $gate_mean slow]
+    puts [format "reference view: %s on %s: %.1f ps where it had %.1f, port registers within %.1f ps" \
+      [$gate getName] $label $score $before $farthest]
+    if {$trial eq "buffer"} {
+      remove_buffers $buffer_name
+      set clock_net [$clock_iterm getNet]
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $clock_net
+    }
+    if {$score > $before && $farthest <= $tolerance && ($best eq "" || $score > [lindex $best 0])} {
+      set best [list $score $trial]
+    }
+  }
+  if {$best eq ""} {
+    puts "reference view: [$gate getName] kept its clock"
+    continue
+  }
+  set trial [lindex $best 1]
+  if {$trial eq "buffer"} {
+    insert_buffer -buffer_cell $::env(GATE_CLOCK_BUFFER) -load_pins [list [get_pins "[$gate getName]/CLK"]] \
+      -buffer_name gate_clock_delay -net_name gate_clock
+  } else {
+    $clock_iterm disconnect
+    $clock_iterm connect $trial
+  }
+  puts [format "reference view: %s clocked later, %.1f ps" [$gate getName] [gate_score $enable $insts]]
+  incr skewed
+}
+puts "reference view: $skewed clock gates clocked later"
+
+# Hold buffers out of the paths under the margin
+set late_path_slack $margin
+set late_path_rounds 1
+source $::env(LATE_PATH_FIXES_TCL)
+
+# Threshold voltage swaps and sizing on the paths under the margin, on a
+# fresh extraction of the routed changes, then SLVT twins and hold repair
+reference_extraction third
+follow_edits
+repair_timing -setup -sequence "vt_swap,size" -skip_cell_moves \
+  -setup_margin $margin -hold_margin $::env(UNPAD_HOLD_MARGIN)
 
 # The repair passes by dont_touch cells and registers, and left a port
 # buffer of RVT on the worst input path (m_axis_res_tready, port_buffer52631:
@@ -130,7 +332,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-repair_timing -hold -hold_margin $::env(UNPAD_HOLD_MARGIN)
+# Hold repair of the ends that miss the margin only, keeping the setup
+# margin: without -hold_missed_only it padded ends that met hold as well,
+# resized 1,404 cells and took the activation store's input paths from over
+# 9 ps of setup to 0.5 ps (run t57)
+repair_timing -hold -hold_missed_only -hold_margin $::env(UNPAD_HOLD_MARGIN) -setup_margin $margin
 puts "reference view: after the threshold voltage swaps and hold repair, on the reference extraction"
 report_worst_slack -max
 report_worst_slack -min
@@ -139,14 +345,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
 puts "reference view: routed, on the layout tool's extraction: $result"
 
-# The routed result on the reference extraction. The constraints are read
-# again first, so that the port budgets take their reference register on
-# these figures, as sign-off's session does: with the register picked on the
-# layout tool's figures, this step read -2.55 ps where a fresh session read
-# +0.51 ps (run t55). The figures go to 5_2_reference.json for the route
-# check.
+# The routed result on the reference extraction, with the constraints read
+# again as in every extraction above: with the port budgets' reference
+# register picked on the layout tool's figures, this step read -2.55 ps where
+# a fresh session read +0.51 ps (run t55). The figures go to
+# 5_2_reference.json for the route check.
 reference_extraction last
-read_sdc $::env(CLOCK_TREE_SDC)
 set times [arrivals $registers slow]
 lassign [spread $times slow] mean worst
 proc worst_slack {side} {

@@ -34,6 +34,8 @@ repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
 
 # Take out hold buffers that late input paths no longer need, and buffer
 # slow clock gate enables
+set late_path_slack 0
+set late_path_rounds $::env(LATE_PATH_ROUNDS)
 source $::env(LATE_PATH_FIXES_TCL)
 
 # Bring the port registers' clocks within sign-off's port skew, and swap
