@@ -125,4 +125,7 @@ export PORT_CLOCK_SIZES = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_
 
 # Last corrections on the open extractor's figures, which are sign-off's
 include $(FLOW_DIR)/extract.mk
-export REFERENCE_SETUP_MARGIN = 5
+export REFERENCE_SETUP_MARGIN = 9
+export GATE_CLOCK_BUFFER = BUFx2_ASAP7_75t_SL
+export GATE_CLOCK_REACH = 30
+export GATE_CLOCK_STEP = 8
