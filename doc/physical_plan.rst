@@ -526,12 +526,6 @@ register picked when the tree was built stood about 40 ps off it, and the
 flow read +2.0 ps on the ports' paths where sign-off read -43.3 ps (run t32).
 They are read once more after the strip's clock is balanced.
 
-After the routed repair, each register on a port path whose clock arrives
-over 32 ps from the mean of all of them at the slow corner moves to a leaf
-of the same clock gate nearer the mean, or, if early, gets a BUFx2 in front
-of its clock pin (three in run t50; the farthest came from 39.9 to 29.7 ps
-in the flow). Sign-off allows 37 ps.
-
 A last routed step mends late paths that the repair leaves. The tree was
 built with 16,508 hold buffers, and on the routed tree many input paths
 keep far more hold than they need while they miss setup: for each end that
@@ -542,6 +536,37 @@ repair then mends any end left short. A clock gate at a late enable becomes
 its SLVT twin of the same footprint, and a slow enable gets a buffer beside
 its driver. Sign-off's setup went from -44.2 ps on 322 ends (run t45) to
 -26.3 ps on 49 (run t50); the record is ``runs/t45_top_late_paths.rst``.
+
+The routed stage ends with its last corrections on the figures of
+sign-off's own extraction (``runs/t52_top_reference_view.rst``). The layout
+tool's extraction reads the same routed layout differently: on run t50 the
+south strip's long clock routes up to 14.5 ps earlier, and setup on long
+wires several ps apart, so that its port clock step moved no register while
+sign-off read 40.4 ps of port skew. The stage writes its layout as DEF, has
+OpenROAD extract it with the platform's rules and cut resistances (the same
+parasitics as sign-off's, net for net on run t50), reads them at both
+corners with the constraints again, and then:
+
+- port skew: each port register over 35 ps from the mean clock of all the
+  clock's registers (as sign-off counts it) is corrected; a late one's leaf
+  buffer grows a size at a time and then takes its input one level higher
+  in the tree (in run t58 one leaf of 16 credit registers, from +40.4 to
+  about +20 ps), an early one gets a BUFx2 in front of its clock pin.
+  Moving late registers onto an earlier leaf nearby made that leaf later
+  and was dropped (run t54);
+- a clock gate whose enable misses the 9 ps margin is tried on a later
+  clock, kept where its registers keep more slack than the enable had (the
+  output gate, run t58);
+- one more round of hold buffers out of paths under the margin, then
+  threshold voltage swaps and sizing, every cell of a path still under it
+  (port buffers and end registers too) to its SLVT twin where hold keeps
+  6 ps, and a hold repair of the ends that miss only.
+
+The 9 ps margin covers the reference register of the port budgets, which
+each timing session picks at the mean for itself: sign-off's was 4.2 ps
+later than the flow's in run t55, and every input path read that much less
+there. The route check reads the stage's last figures
+(``5_2_reference.json``).
 
 Routed slice
 ------------
@@ -635,10 +660,11 @@ wires, where the crossing's detours lengthen them.
 Routed top
 ----------
 
-The top is routed on M2 to M7 with no router violation (runs t32 to t50).
-In run t50 its routed stage ends at -30.5 ps of setup and +8.8 ps of hold
-on extracted wires in the flow (sign-off reads -26.3 and +5.3 ps), with a
-cell area of 207,544 um2 and 24.9% of its cells SLVT.
+The top is routed on M2 to M7 with no router violation (runs t32 to t58).
+In run t58 its routed stage ends at +0.51 ps of setup and +6.23 ps of hold
+on sign-off's extraction (sign-off reads -3.9 and +4.8 ps; the layout
+tool's own extraction -0.31 and -3.79 ps), with a cell area of
+207,537 um2 and 25.1% of its cells SLVT.
 
 .. image:: images/wse_routed.png
    :width: 100%
@@ -648,14 +674,15 @@ Open items
 
 Global route before detailed routing still leaves 6,170 tracks of
 overflow at the top, all within the router's reserve, which detailed
-routing then fills without a violation. Setup misses by 26.3 ps at sign-off
-(run t50), on clock gate enables whose gates are clocked 160 to 190 ps
-ahead of their registers, on the strips' bits into the switch's arbiters
-570 um away, on the activation store's counters behind shared hold
-buffers and on the switch crossing. Flat timing between registers across
-the levels misses by 19.9 ps at SS on the same crossing and arbiter paths,
-and meets hold (+9.0 ps at FF). Every slack through an SRAM rests on its typical-only view
-derated by 10%.
+routing then fills without a violation. Setup misses by 3.9 ps at sign-off
+at one end (run t58): the enable of stack 1's strip clock gate, which runs
+from its port on the south edge 170 um west to its logic cell in a channel,
+30 um north and back to the gate in the strip; that cell's other inputs
+have 180 and 290 ps to spare, so placing it on the enable's way would
+serve, but the routed repair does not move it and a later clock for the
+gate costs its registers 20 ps. Flat timing between registers across the
+levels meets at SS (+7.6 ps) and FF (hold +7.7 ps). Every slack through an
+SRAM rests on its typical-only view derated by 10%.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times

@@ -76,3 +76,13 @@ t49,wse,sign-off groups,sign-off,-33.7,-448.0,5.7,,,,,t45_top_late_paths.rst
 t50,wse,routed,functional,-30.5,-532.3,8.8,6170,0,207544,,t45_top_late_paths.rst
 t50,wse,sign-off groups,sign-off,-26.3,-379.6,5.3,,,,,t45_top_late_paths.rst
 t51,wse,global route,functional,-152.1,,,,,,,t45_top_late_paths.rst
+t52,wse,routed,reference after swaps,-7.7,,-8.9,,,,,t52_top_reference_view.rst
+t53,wse,routed,stopped (ODB-0368),,,,,,,,t52_top_reference_view.rst
+t54,wse,routed,reference,0.51,0,8.04,,0,,,t52_top_reference_view.rst
+t55,wse,routed,reference,0.51,0,8.05,6170,0,207541,,t52_top_reference_view.rst
+t55,wse,sign-off groups,sign-off (stopped after slack),-3.8,-17.9,,,,,,t52_top_reference_view.rst
+t56,wse,routed,reference,0.51,0,8.05,6170,0,207541,,t52_top_reference_view.rst
+t57,wse,routed,reference,0.49,,7.68,6170,0,,,t52_top_reference_view.rst
+t58,wse,routed,reference,0.51,0,6.23,6170,0,207537,,t52_top_reference_view.rst
+t59,wse,routed,stopped (path straightening put back),,,,,,,,t52_top_reference_view.rst
+t58,wse,sign-off,sign-off,-3.9,-3.9,4.8,,0,,,t58_top_signoff.rst

@@ -17,7 +17,7 @@ store (eight SRAMs), the result assembly and the register port.
 
 ![Routed top with its four slices](doc/images/wse_routed.png)
 
-*Routed top level with its four slices, run t50 of `runs/`.*
+*Routed top level with its four slices, run t58 of `runs/`.*
 
 ## Status
 
@@ -26,68 +26,69 @@ violation and have GDS. The slice `wse_slice` is signed off: its whole
 sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
 9d08943, and recorded its figures in `runs/signoff.csv`; its layout is
 unchanged since, and its abstract now also obstructs its own V5 cuts in
-its pin strip (commit 36c2d04). The top is routed,
-repaired on its extracted wires and filled in run t50 (flow at commit
-1668f4b; `runs/t45_top_late_paths.rst`). Its whole sign-off run
-(`runs/t50_top_signoff.rst`) passed 27 groups, DRC and LVS among them (no V5
-marker; the deck ran on 628 of 3,139 windows), and electrical (no pin over
-the slew limit). It fails on setup (-26.3 ps at
-SS, 49 ends, from -44.0 ps and 323 ends in run t43) and on port skew at the
-slow corner (40.4 ps against 37, 16 of 2,983 port registers over). Since
-run t43 long wires near the slew limit get a repeater in a channel, and a last
-routed step takes hold buffers out of late input paths, swaps clock gates
-at late enables for their SLVT twins and moves port registers that stray
-from their mean clock on the flow's own timing, which reads the worst of the 16
-(crd_slot[14]) about 20 ps nearer the mean than sign-off does. Each miss is in `signoff/pending`. The RTL is frozen (see
+its pin strip (commit 36c2d04). The top's layout is run t58 (flow at commit
+fdf43b8; `runs/t52_top_reference_view.rst`): the routed stage now ends with
+corrections made on sign-off's own extraction, which the layout tool's
+extraction did not match (up to 14.5 ps apart on the strip's clock routes).
+Its whole sign-off run (`runs/t58_top_signoff.rst`) gave SIGNOFF OPEN:
+every group passes, DRC and LVS among them, port skew too (34.8 ps at SS,
+from 40.4 ps in run t50), but for setup, which misses by 3.9 ps at one end of
+43,201, the enable of stack 1's strip clock gate from its port
+(`signoff/pending`); hold meets by 4.8 ps. The RTL is frozen (see
 below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
 protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
-abstract used at the top, equivalence of the layout netlists, and the
-floorplan, reset, scan and route checks. Open: the items in
-`signoff/pending`, flat timing at the slow corner (-19.9 ps between
-registers), a whole `make signoff` run, and the two late changes.
+abstract used at the top, equivalence of the layout netlists, port skew,
+and the floorplan, reset, scan and route checks. Open: the items in
+`signoff/pending` (the one late enable, and global route overflow before
+detailed routing), a whole `make signoff` run, and the two late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
 | block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 9d08943, sign-off bench, run s10 |
 | slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
-| bench runs | all pass | 12 of 12, 16 of 16 sign-off items | 9d08943, runs s10 and t50 |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s10 and t50 |
+| bench runs | all pass | 12 of 12, 16 of 16 sign-off items | 9d08943, runs s10 and t58 |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s10 and t58 |
 | line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught | sign-off mutants, runs t50 and s10 |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught (the top's first draw sits at its bar, see `runs/t58_top_signoff.rst`) | sign-off mutants, runs t58 and s10 |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t50 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
-| top routed setup / hold, flow's routed stage on extracted wires | no violation | -30.5 / +8.8 ps | run t50, open |
-| top routed setup / hold, sign-off | no violation | setup -26.3 ps (SS, func; 49 of 43,201 ends), hold +5.3 ps | run t50, sign-off slack, open |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup -19.9 ps (SS, func), hold +9.0 ps (FF) | run t50, open |
+| top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +0.51 / +6.23 ps (the layout tool's own extraction reads -0.31 / -3.79 ps) | fdf43b8, run t58 |
+| top routed setup / hold, sign-off | no violation | setup -3.9 ps (SS, func; 1 of 43,201 ends), hold +4.8 ps | fdf43b8, run t58, sign-off slack, open |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.7 ps (FF); with the ports, hold -0.0 ps (FF) | fdf43b8, run t58, `make checks` |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| top port skew, registers on port paths from their mean | 37 ps at most | 40.4 ps at SS (16 registers over), TT and FF pass | run t50, sign-off clocks, open |
-| router violations | none | slice 0, top 0 | runs s07, t50 |
-| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t50, sign-off electrical |
-| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50, open |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 24.9% | runs s07, t50 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows; 5 V5 spacing markers in run t43) | runs s10, t50 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.30% VDD, 1.39% VSS | runs s10, t50 |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t50 |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t50 |
+| top port skew, registers on port paths from their mean | 37 ps at most | 34.8 ps at worst over SS, TT and FF | fdf43b8, run t58, sign-off clocks |
+| router violations | none | slice 0, top 0 | runs s07, t58 |
+| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t58, sign-off electrical |
+| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t58 starts from its global route), open |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.1% | runs s07, t58 |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s10, t58 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s10, t58 |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t58 |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t58 |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
 `make signoff` has not yet been run as one command from a clean checkout;
 it runs the slice's sign-off beside the top's layout. Its parts were run
-on this commit's flow: both levels built to GDS (the top in run t50), the
-slice's sign-off run s10, the top's sign-off run on t50, and `make checks`,
-which passed but for flat timing at the slow corner in the functional mode
-(setup -19.9 ps between registers, on the switch crossing and the strips'
-bits into the arbiters; the scan shift and reset of both final netlists,
-the SLVT share and the floorplan checks pass).
+on this commit's flow: both levels built to GDS (the top in run t58), the
+slice's sign-off run s10, the top's sign-off run on t58, and `make checks`,
+which passed: flat timing at SS and FF in both modes (its SPEF files now
+come from sign-off's extractor, run on each level's final DEF), the scan
+shift and four-state reset of both final netlists, the SLVT share and the
+floorplan checks.
+
+The flow's own final report reads the layout tool's extraction, which does
+not match sign-off's; the top's route check therefore reads the figures that
+the routed stage takes on sign-off's extractor (`5_2_reference.json`, see
+`tools/README.rst`).
 
 The open items, each with its figure, are in `signoff/pending`.
 
