@@ -557,6 +557,15 @@ corners with the constraints again, and then:
 - a clock gate whose enable misses the 9 ps margin is tried on a later
   clock, kept where its registers keep more slack than the enable had (the
   output gate, run t58);
+- the last logic gate of a path under the margin moves beside its end
+  where the path reached it by a detour at least twice as long as the
+  direct way and 40 um longer; its input on the path takes the nearest
+  driver up its buffers, and the buffers behind it come out. Stack 1's
+  strip gate enable ran from its port 172 um west to an AO21 in a channel
+  and 87 um back east, 358 um where 124 were needed: in a probe on run
+  t58 the moved AO21 took that end from +0.5 to +97.0 ps. Without the
+  first rule the step also moved an inverter on a 456 um path and took
+  its repeaters out (-365 ps);
 - one more round of hold buffers out of paths under the margin, then
   threshold voltage swaps and sizing, every cell of a path still under it
   (port buffers and end registers too) to its SLVT twin where hold keeps

@@ -129,3 +129,5 @@ export REFERENCE_SETUP_MARGIN = 9
 export GATE_CLOCK_BUFFER = BUFx2_ASAP7_75t_SL
 export GATE_CLOCK_REACH = 30
 export GATE_CLOCK_STEP = 8
+export LATE_GATE_MOVES_TCL = $(FLOW_DIR)/scripts/late_gate_moves.tcl
+export LATE_GATE_DETOUR = 40
