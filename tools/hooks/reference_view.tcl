@@ -20,9 +20,11 @@
 # 2. on a fresh extraction, a delay buffer in front of a clock gate whose
 #    enable misses REFERENCE_SETUP_MARGIN, where that leaves the gate's own
 #    registers more slack than the enable had;
-# 3. hold buffers taken out of paths under the margin (late_path_fixes.tcl,
+# 3. the last logic gate of a path under the margin moved beside its end,
+#    where the path went there by a long detour (late_gate_moves.tcl);
+# 4. hold buffers taken out of paths under the margin (late_path_fixes.tcl,
 #    one round);
-# 4. on a fresh extraction, threshold voltage swaps and sizing on the paths
+# 5. on a fresh extraction, threshold voltage swaps and sizing on the paths
 #    under the margin, every cell on a path still under it (port buffers
 #    and end registers too) to its SLVT twin where hold keeps
 #    UNPAD_HOLD_MARGIN, and hold repair.
@@ -246,6 +248,16 @@ foreach path [find_timing_paths -path_delay max -scene slow -slack_max $margin -
   incr skewed
 }
 puts "reference view: $skewed clock gates clocked later"
+
+# The last logic gate of a path under the margin moved beside its end where
+# its path went there by a detour (flow/scripts/late_gate_moves.tcl), and
+# the moves routed at once, so that the next extraction reads their wires
+set late_gate_slack $margin
+source $::env(LATE_GATE_MOVES_TCL)
+if {$late_gates_moved > 0} {
+  set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
+  puts "reference view: $late_gates_moved late gates moved and routed: $result"
+}
 
 # Hold buffers out of the paths under the margin
 set late_path_slack $margin
