@@ -69,18 +69,19 @@ model-install:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
 # Rebuild every level and run the sign-off command and the own checks,
-# going on past a failure so that every result is seen. The slice's sign-off
+# going on past a failure so that every result is seen. Each sign-off run
+# writes its figures to runs/signoff.csv. The slice's sign-off
 # runs beside the top's layout, which needs only the slice's final views.
 signoff:
 	$(MAKE) --no-print-directory flow-slice
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wse_slice \
+	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/wse_slice \
 	  > $(BUILD)/signoff/wse_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory flow-top || status=1; \
 	wait $$slice || status=1; \
 	cat $(BUILD)/signoff/wse_slice.log; \
-	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/wse || status=1; \
+	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD)/signoff/wse || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
