@@ -1,8 +1,8 @@
-t52 to t59: the top's last corrections on sign-off's extraction
+t52 to t60: the top's last corrections on sign-off's extraction
 =================================================================
 
-Runs t52 to t59 start from run t50's global route (``5_1_grt.odb``) and
-redo the detailed route stage with its hooks, fill and the final views.
+Runs t52 to t60 start from run t50's global route (``5_1_grt.odb``; run t60
+ran the global route again and wrote an identical database) and redo the detailed route stage with its hooks, fill and the final views.
 Figures marked "reference" are timing on the open place-and-route tool's
 extraction of the layout, read into the layout tool at the slow and fast
 corners with the constraints in the functional mode; the flow's own figures
@@ -122,8 +122,20 @@ Runs
      - the moved path read -918.7 ps, no credible figure (in a separate
        session the timer kept the extraction's parasitics for the moved
        cells' nets, so the comparison is not sound either way); put back,
-       run stopped, and the step dropped. The sign-off layout is run t58's
-       (flow at commit fdf43b8).
+       run stopped, and the step dropped.
+   * - t60
+     - the last logic gate of a path under the margin moved beside its end
+       where the path detours to it (at least twice the direct distance
+       and 40 um more), its late input taken from the nearest driver up
+       its buffers and the buffers behind it taken out; the moves routed
+       before the next extraction (flow at commit 64cc6fe)
+     - one gate moved: ``remap65529`` (AO21), 358 um of path from
+       ``input1183`` where 124 um were direct, two buffers out. Setup
+       +7.40 ps, hold +6.38 ps, port skew 34.9 ps; 207,532 um2 of cells.
+       Sign-off's slack, electrical and clocks groups on it: setup +3.3 ps
+       (SS, ``s_axis_act_tdata[182]`` to the activation store), the strip
+       gate enable +114.9 ps (-3.9 in run t58), hold +4.9 ps (FF), port
+       skew 34.9 ps; all pass
 
 Sign-off's run t55 (stopped after the slack group)
 --------------------------------------------------

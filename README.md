@@ -17,7 +17,7 @@ store (eight SRAMs), the result assembly and the register port.
 
 ![Routed top with its four slices](doc/images/wse_routed.png)
 
-*Routed top level with its four slices, run t58 of `runs/`.*
+*Routed top level with its four slices, run t60 of `runs/`.*
 
 ## Status
 
@@ -26,25 +26,27 @@ violation and have GDS. The slice `wse_slice` is signed off: its whole
 sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
 9d08943, and recorded its figures in `runs/signoff.csv`; its layout is
 unchanged since, and its abstract now also obstructs its own V5 cuts in
-its pin strip (commit 36c2d04). The top's layout is run t58 (flow at commit
-fdf43b8; `runs/t52_top_reference_view.rst`): the routed stage now ends with
+its pin strip (commit 36c2d04). The top's layout is run t60 (flow at commit
+64cc6fe; `runs/t52_top_reference_view.rst`): the routed stage ends with
 corrections made on sign-off's own extraction, which the layout tool's
-extraction did not match (up to 14.5 ps apart on the strip's clock routes).
-Its whole sign-off run (`runs/t58_top_signoff.rst`) gave SIGNOFF OPEN:
-every group passes, DRC and LVS among them, port skew too (34.8 ps at SS,
-from 40.4 ps in run t50), but for setup, which misses by 3.9 ps at one end of
-43,201, the enable of stack 1's strip clock gate from its port
-(`signoff/pending`); hold meets by 4.8 ps. The RTL is frozen (see
-below).
+extraction did not match (up to 14.5 ps apart on the strip's clock routes),
+and now moves the last gate of a late path beside its end where the path
+detoured to it. Sign-off's slack, electrical and clocks groups pass on it:
+setup +3.3 ps (SS), hold +4.9 ps (FF), port skew 34.9 ps. Run t58, the
+layout before, gave SIGNOFF OPEN in its whole sign-off run
+(`runs/t58_top_signoff.rst`), every group passing but setup, which missed
+by 3.9 ps at stack 1's strip clock gate enable; that enable now has
++114.9 ps. A whole sign-off run of run t60's layout is not yet recorded.
+The RTL is frozen (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
 protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
 abstract used at the top, equivalence of the layout netlists, port skew,
-and the floorplan, reset, scan and route checks. Open: the items in
-`signoff/pending` (the one late enable, and global route overflow before
-detailed routing), a whole `make signoff` run, and the two late changes.
+and the floorplan, reset, scan and route checks. Open: the item in
+`signoff/pending` (global route overflow before detailed routing), a whole
+`make signoff` run, and the two late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
@@ -59,11 +61,11 @@ detailed routing), a whole `make signoff` run, and the two late changes.
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
-| top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +0.51 / +6.23 ps (the layout tool's own extraction reads -0.31 / -3.79 ps) | fdf43b8, run t58 |
-| top routed setup / hold, sign-off | no violation | setup -3.9 ps (SS, func; 1 of 43,201 ends), hold +4.8 ps | fdf43b8, run t58, sign-off slack, open |
+| top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +7.40 / +6.38 ps | 64cc6fe, run t60 |
+| top routed setup / hold, sign-off | no violation | setup +3.3 ps (SS, func), hold +4.9 ps (FF) | 64cc6fe, run t60, sign-off slack |
 | flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.7 ps (FF); with the ports, hold -0.0 ps (FF) | fdf43b8, run t58, `make checks` |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| top port skew, registers on port paths from their mean | 37 ps at most | 34.8 ps at worst over SS, TT and FF | fdf43b8, run t58, sign-off clocks |
+| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps at worst over SS, TT and FF | 64cc6fe, run t60, sign-off clocks |
 | router violations | none | slice 0, top 0 | runs s07, t58 |
 | top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t58, sign-off electrical |
 | global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t58 starts from its global route), open |
@@ -76,14 +78,10 @@ detailed routing), a whole `make signoff` run, and the two late changes.
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
-`make signoff` has not yet been run as one command from a clean checkout;
-it runs the slice's sign-off beside the top's layout. Its parts were run
-on this commit's flow: both levels built to GDS (the top in run t58), the
-slice's sign-off run s10, the top's sign-off run on t58, and `make checks`,
-which passed: flat timing at SS and FF in both modes (its SPEF files now
-come from sign-off's extractor, run on each level's final DEF), the scan
-shift and four-state reset of both final netlists, the SLVT share and the
-floorplan checks.
+`make signoff` has not yet been run as one command from a clean checkout
+to its end; it runs the slice's sign-off beside the top's layout. The
+rows marked t58 (flat timing, scan shift, reset, SLVT share) are from
+`make checks` on run t58's layout; `make checks` on run t60's is to come.
 
 The flow's own final report reads the layout tool's extraction, which does
 not match sign-off's; the top's route check therefore reads the figures that
