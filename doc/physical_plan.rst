@@ -669,11 +669,10 @@ wires, where the crossing's detours lengthen them.
 Routed top
 ----------
 
-The top is routed on M2 to M7 with no router violation (runs t32 to t58).
-In run t58 its routed stage ends at +0.51 ps of setup and +6.23 ps of hold
-on sign-off's extraction (sign-off reads -3.9 and +4.8 ps; the layout
-tool's own extraction -0.31 and -3.79 ps), with a cell area of
-207,537 um2 and 25.1% of its cells SLVT.
+The top is routed on M2 to M7 with no router violation (runs t32 to t60).
+In run t60 its routed stage ends at +7.40 ps of setup and +6.38 ps of hold
+on sign-off's extraction (sign-off reads +3.3 and +4.9 ps), with a cell
+area of 207,532 um2.
 
 .. image:: images/wse_routed.png
    :width: 100%
@@ -683,15 +682,9 @@ Open items
 
 Global route before detailed routing still leaves 6,170 tracks of
 overflow at the top, all within the router's reserve, which detailed
-routing then fills without a violation. Setup misses by 3.9 ps at sign-off
-at one end (run t58): the enable of stack 1's strip clock gate, which runs
-from its port on the south edge 170 um west to its logic cell in a channel,
-30 um north and back to the gate in the strip; that cell's other inputs
-have 180 and 290 ps to spare, so placing it on the enable's way would
-serve, but the routed repair does not move it and a later clock for the
-gate costs its registers 20 ps. Flat timing between registers across the
-levels meets at SS (+7.6 ps) and FF (hold +7.7 ps). Every slack through an
-SRAM rests on its typical-only view derated by 10%.
+routing then fills without a violation. Flat timing between registers
+across the levels met at SS (+7.6 ps) and FF (hold +7.7 ps) on run t58.
+Every slack through an SRAM rests on its typical-only view derated by 10%.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times

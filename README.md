@@ -63,25 +63,33 @@ and the floorplan, reset, scan and route checks. Open: the item in
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
 | top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +7.40 / +6.38 ps | 64cc6fe, run t60 |
 | top routed setup / hold, sign-off | no violation | setup +3.3 ps (SS, func), hold +4.9 ps (FF) | 64cc6fe, run t60, sign-off slack |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.7 ps (FF); with the ports, hold -0.0 ps (FF) | fdf43b8, run t58, `make checks` |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see below) | 50a7b9c, run t60, `make checks` |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
 | top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps at worst over SS, TT and FF | 64cc6fe, run t60, sign-off clocks |
-| router violations | none | slice 0, top 0 | runs s07, t58 |
-| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t58, sign-off electrical |
-| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t58 starts from its global route), open |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.1% | runs s07, t58 |
+| router violations | none | slice 0, top 0 | runs s07, t60 |
+| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t60, sign-off electrical |
+| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t60 routes it again, identically), open |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% | runs s07, t60 |
 | DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s10, t58 |
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s10, t58 |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t58 |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t58 |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t60 |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t60 |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
 `make signoff` has not yet been run as one command from a clean checkout
-to its end; it runs the slice's sign-off beside the top's layout. The
-rows marked t58 (flat timing, scan shift, reset, SLVT share) are from
-`make checks` on run t58's layout; `make checks` on run t60's is to come.
+to its end; it runs the slice's sign-off beside the top's layout.
+`make checks` passed on run t60's layout: flat timing at SS and FF in both
+modes (its SPEF files come from sign-off's extractor, run on each level's
+final DEF), the scan shift and four-state reset of both final netlists, the
+SLVT share and the floorplan checks. Flat timing judges paths between
+registers. With the ports included it reads -0.7 ps of hold at FF on four
+inputs of the activation store (`s_axis_act_tdata[21]` to
+`u_act_store.g_write[1].data[21]`), where sign-off reads +4.9 ps on the
+same end: the port budgets count from the mean clock arrival of the
+session's registers, and the flat session counts the slices' registers
+too.
 
 The flow's own final report reads the layout tool's extraction, which does
 not match sign-off's; the top's route check therefore reads the figures that
