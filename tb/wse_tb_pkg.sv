@@ -152,7 +152,7 @@ package wse_tb_pkg;
     int delay_before;
     bit expect_drop;
     longint not_before;
-    bit [BEATS_PER_TILE-1:0] gap_before;
+    int gap_before [BEATS_PER_TILE];
 
     // Filled in by the stack
     int stack;
@@ -173,7 +173,9 @@ package wse_tb_pkg;
       delay_before = 0;
       expect_drop = 0;
       not_before = 0;
-      gap_before = '0;
+      foreach (gap_before[k]) begin
+        gap_before[k] = 0;
+      end
       stack = -1;
       slot = -1;
       sent = 0;

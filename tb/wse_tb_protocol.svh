@@ -111,12 +111,15 @@
   // are written, as the specification gives it. Returns the credit cycle,
   // three edges after the last row read that issues.
   function automatic int predicted_credit(input int reads_start, input int write_latency, input int offset,
-                                          input int gap_beat, output bit last_waited);
+                                          input int pauses [BEATS_PER_TILE], output bit last_waited);
     int write_at [BEATS_PER_TILE];
     int at;
+    int paused;
     last_waited = 0;
-    for (int k = 2; k < BEATS_PER_TILE; k++) begin
-      write_at[k] = offset + k + write_latency + ((gap_beat >= 0 && k >= gap_beat) ? 1 : 0);
+    paused = 0;
+    for (int k = 0; k < BEATS_PER_TILE; k++) begin
+      paused += pauses[k];
+      write_at[k] = offset + k + write_latency + paused;
     end
     at = reads_start;
     for (int r = 0; r < ROWS; r++) begin
@@ -138,6 +141,13 @@
     return at + 3;
   endfunction
 
+  // Pauses of a tile with one empty cycle before one beat, or none
+  function automatic void one_gap(input int gap_beat, output int pauses [BEATS_PER_TILE]);
+    foreach (pauses[k]) begin
+      pauses[k] = (k == gap_beat) ? 1 : 0;
+    end
+  endfunction
+
   // One pair of tiles on slice 1: A from stack 0 at a fixed cycle, B from
   // stack 1 a number of cycles later, with at most one gap before a beat
   int gap_sequence;
@@ -151,7 +161,7 @@
     set_scales(first, 120);
     set_scales(second, 127);
     if (gap_beat >= 0) begin
-      second.gap_before[gap_beat] = 1'b1;
+      second.gap_before[gap_beat] = 1;
     end
     job.add(first);
     job.add(second);
@@ -214,7 +224,9 @@
       match = 1;
       for (int offset = low; offset <= high; offset++) begin
         bit last_waited;
-        match &= (predicted_credit(reference - 3 - (ROWS - 1), write_latency, offset, -1, last_waited)
+        int pauses [BEATS_PER_TILE];
+        one_gap(-1, pauses);
+        match &= (predicted_credit(reference - 3 - (ROWS - 1), write_latency, offset, pauses, last_waited)
                   == measured[offset - low]);
       end
       if (match) begin
@@ -243,7 +255,9 @@
       int credit_a;
       int want;
       bit last_waited;
-      want = predicted_credit(reference - 3 - (ROWS - 1), latency, gap_offset, gap_beat, last_waited);
+      int pauses [BEATS_PER_TILE];
+      one_gap(gap_beat, pauses);
+      want = predicted_credit(reference - 3 - (ROWS - 1), latency, gap_offset, pauses, last_waited);
       waits += last_waited;
       gap_trial(job, gap_offset, gap_beat, credit_a);
       if (credit_a != want) begin
@@ -262,6 +276,8 @@
       fail("last_row_gap: no gap position made A's last row read wait");
     end
 
+    scale_after_start(job, latency, reference);
+
     // Tile A alone again, to show the trials started from the same state
     gap_trial(job, 400, -1, reference_end);
     if (reference_end != reference) begin
@@ -270,6 +286,69 @@
     wait_job_done(2000, "last_row_gap");
     check_job_end(job, "last_row_gap");
     case_end("last_row_gap");
+  endtask
+
+  // Tile B waits complete in slice 1 while tile A starts, and tile C follows
+  // A on stack 0. C pauses so that bank group 0 is free in the cycle after
+  // A's start, group 1 is free once two cycles later, and from then on C's
+  // writes and A's rows keep both groups busy until A's last row read. B's
+  // second scale word is read in that free cycle of group 1 and its first
+  // only after A's reads, so a scale word of A taken in place of B's shows
+  // in rows 0 to 15 of B.
+  task automatic scale_after_start(input wse_job job, input int latency, input int reference);
+    wse_tile first;
+    wse_tile waiting;
+    wse_tile follower;
+    int reads_start;
+    int start_delay;
+    int credit_a;
+    int want;
+    bit last_waited;
+    longint base;
+    first = make_tile(job, 1, gap_sequence, 200, DATA_TYPICAL);
+    waiting = make_tile(job, 1, gap_sequence + 1, 200, DATA_TYPICAL);
+    follower = make_tile(job, 1, gap_sequence + 2, 200, DATA_TYPICAL);
+    set_scales(first, 120);
+    set_scales(waiting, 127);
+    set_scales(follower, 123);
+    job.add(first);
+    job.add(waiting);
+    job.add(follower);
+
+    // Place C's beats around A's start, which follows A's last write
+    reads_start = reference - 3 - (ROWS - 1);
+    start_delay = reads_start - (BEATS_PER_TILE - 1 + latency);
+    note($sformatf("scale_after_start: A starts %0d cycles after its last write", start_delay));
+    if (start_delay < 4) begin
+      fail($sformatf("scale_after_start: A starts only %0d cycles after its last write, too soon for C's pauses",
+                     start_delay));
+      return;
+    end
+    follower.gap_before[2] = start_delay - 4;
+    follower.gap_before[3] = 1;
+    follower.gap_before[4] = 2;
+
+    // Send B, then A with C right behind it
+    stack_queue[2].push_back(waiting);
+    wait_stacks_idle(1000, "scale_after_start: B");
+    wait_cycles(20);
+    base = cycle + 4;
+    first.not_before = base;
+    stack_queue[0].push_back(first);
+    stack_queue[0].push_back(follower);
+    wait_releases(1, gap_sequence + 3, 1000, "scale_after_start");
+
+    // A's row 1 waits for C's beat 3, and no other row waits
+    want = predicted_credit(reads_start, latency, BEATS_PER_TILE, follower.gap_before, last_waited);
+    credit_a = -1;
+    if (scoreboard.slice_release_cycles[1].size() > gap_sequence) begin
+      credit_a = int'(scoreboard.slice_release_cycles[1][gap_sequence] - base);
+    end
+    if (credit_a != want || want != reference + 1) begin
+      fail($sformatf("scale_after_start: A credited at %0d, expected %0d (%0d alone)", credit_a, want, reference));
+    end
+    gap_sequence += 3;
+    wait_cycles(30);
   endtask
 
   // Tiles 2, 0 and 1 arrive in that order, first after a reset and then

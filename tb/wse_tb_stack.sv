@@ -141,8 +141,8 @@ module wse_tb_stack #(
           gap = pacing.range(1, stack_gap_max);
         end
         current = null;
-      end else if (current.gap_before[beat_index]) begin
-        beat_gap = 1;
+      end else if (current.gap_before[beat_index] > 0) begin
+        beat_gap = current.gap_before[beat_index];
       end else if (stack_beat_gap_percent > 0 && pacing.chance(stack_beat_gap_percent)) begin
         beat_gap = pacing.range(1, 3);
       end
