@@ -482,6 +482,7 @@
     error_slot_held();
     error_seq_below();
     error_seq_dup();
+    error_every_slot();
     error_row_block();
     error_start_refused();
     error_act_overrun();
@@ -685,6 +686,99 @@
     expect_error(ADDR_ERR_TILE, tile_error(CAUSE_SEQ_DUP, 2), "SEQ_DUP");
     abort_job("SEQ_DUP");
   endtask
+
+  // Every slot of every slice but slot s of slice s holds a tile waiting for
+  // tile 0. Each held slot is then named by two beats of its own stack, cut
+  // by the stack's next tile, and each held number is sent again whole into
+  // the free slot. Slot s is checked the same way once tiles 0 to 13 are
+  // done. A tile taken in error frees or overwrites a held slot, or takes
+  // the free one, so a check that misses shows as a lost tile or a wrong
+  // result as well as in ERR_TILE.
+  task automatic error_every_slot();
+    wse_job job;
+    logic [31:0] errors;
+    note("errors: SLOT_HELD and SEQ_DUP against every slot of every slice");
+    start_job(1, 1'b1, job);
+
+    // Tiles 1 to 13 into every slot but slot s of slice s
+    for (int s = 0; s < SLICES; s++) begin
+      int number;
+      number = 1;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k != s) begin
+          wse_tile tile;
+          tile = make_tile(job, s, number, 0, DATA_TYPICAL);
+          tile.forced_slot = k;
+          job.add(tile);
+          stack_queue[k % STACKS].push_back(tile);
+          number++;
+        end
+      end
+    end
+    wait_stacks_idle(2000, "every slot: tiles 1 to 13");
+    wait_cycles(10);
+
+    // Two beats into each held slot
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k != s) begin
+          stack_queue[k % STACKS].push_back(slot_intruder(job, s, 20 + k, k, 2));
+        end
+      end
+    end
+
+    // Each held number again into the free slot, then tile 0 there
+    for (int s = 0; s < SLICES; s++) begin
+      wse_tile tile;
+      for (int number = 1; number < SLOTS; number++) begin
+        stack_queue[s].push_back(slot_intruder(job, s, number, s, BEATS_PER_TILE));
+      end
+      tile = make_tile(job, s, 0, 0, DATA_TYPICAL);
+      tile.forced_slot = s;
+      job.add(tile);
+      stack_queue[s].push_back(tile);
+    end
+
+    // Tile 15 waits in slot s, which is named by two beats, and 15 is sent
+    // again into slot s + 4 before tile 14 goes there
+    for (int s = 0; s < SLICES; s++) begin
+      wait_releases(s, SLOTS, 2000, "every slot: tiles 0 to 13");
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      wse_tile tile;
+      tile = make_tile(job, s, 15, 0, DATA_TYPICAL);
+      tile.forced_slot = s;
+      job.add(tile);
+      stack_queue[s].push_back(tile);
+      stack_queue[s].push_back(slot_intruder(job, s, 40, s, 2));
+      stack_queue[s].push_back(slot_intruder(job, s, 15, s + STACKS, BEATS_PER_TILE));
+      tile = make_tile(job, s, 14, 0, DATA_TYPICAL);
+      tile.forced_slot = s + STACKS;
+      job.add(tile);
+      stack_queue[s].push_back(tile);
+    end
+    wait_job_done(4000, "every slot");
+
+    // FRAMING from the cut intruders, SLOT_HELD and SEQ_DUP on every stack
+    errors = '0;
+    for (int p = 0; p < STACKS; p++) begin
+      errors |= tile_error(CAUSE_FRAMING, p) | tile_error(CAUSE_SLOT_HELD, p) | tile_error(CAUSE_SEQ_DUP, p);
+    end
+    expect_error(ADDR_ERR_TILE, errors, "every slot");
+    check_job_end(job, "every slot");
+  endtask
+
+  // A tile that must be dropped, sent on its slot's own stack without a credit
+  function automatic wse_tile slot_intruder(input wse_job job, input int slice, input int sequence_number,
+                                            input int slot, input int beats);
+    wse_tile tile;
+    tile = make_tile(job, slice, sequence_number, 0, DATA_TYPICAL);
+    tile.forced_slot = slot;
+    tile.ignore_credit = 1;
+    tile.expect_drop = 1;
+    tile.cut_after = beats;
+    return tile;
+  endfunction
 
   task automatic error_row_block();
     wse_job job;
