@@ -1128,6 +1128,13 @@
     wait_job_done(6000, "numerics special");
     check_job_end(job, "numerics special");
 
+    note("numerics: one peak exponent in each MX block of every row, C = 8");
+    load_peak_vector();
+    start_job(PEAK_BLOCKS, 1'b0, job);
+    queue_peak_tiles(job);
+    wait_job_done(6000, "numerics peaks");
+    check_job_end(job, "numerics peaks");
+
     note("numerics: infinite and NaN activations, C = 2");
     load_special_vector(2, 1'b1);
     start_job(2, 1'b0, job);
@@ -1150,6 +1157,67 @@
     end
     u_act.queue_load(vector, 1'b1);
     wait_load("extreme vector");
+  endtask
+
+  // Activation exponents climb by 4 from lane to lane of each MX block in
+  // column blocks 0 to 3 and fall by 4 in column blocks 4 to 7. The base
+  // moves by 4 from one column block to the next, so that bits 2 and 3 of
+  // every lane's exponent take both values.
+  localparam int PEAK_BLOCKS = 8;
+
+  function automatic int peak_exponent(input int column_block, input int lane);
+    int base;
+    base = 60 + 4 * (column_block % 4);
+    return (column_block < 4) ? base + 4 * lane : base + 4 * (31 - lane);
+  endfunction
+
+  task automatic load_peak_vector();
+    logic [255:0] vector [$];
+    make_vector(8 * PEAK_BLOCKS, DATA_TYPICAL, vector);
+    for (int a = 0; a < 128 * PEAK_BLOCKS; a++) begin
+      vector[a / 16][16 * (a % 16) + 7 +: 8] = 8'(peak_exponent(a / 128, a % 32));
+    end
+    u_act.queue_load(vector, 1'b1);
+    wait_load("peak vector");
+  endtask
+
+  // Row r of every tile has its largest product exponent in lane r of each
+  // MX block, next to a lane 4 below it: the lanes past r are zeroed on the
+  // side where the exponents climb, and every other element is nonzero. The
+  // scales bring each block to within 3 of the same block exponent, so no
+  // tile is lost in the sum of its row block, and the largest block moves
+  // from row to row.
+  function automatic logic [511:0] peak_row(input logic [511:0] row, input bit climbing, input int peak);
+    for (int c = 0; c < COLUMNS; c++) begin
+      int lane;
+      logic [3:0] element;
+      lane = c % BLOCK_SIZE;
+      element = row[4*c +: 4];
+      if (climbing ? lane > peak : lane < peak) begin
+        element = '0;
+      end else if (element[2:0] == '0) begin
+        element[1] = 1'b1;
+      end
+      row[4*c +: 4] = element;
+    end
+    return row;
+  endfunction
+
+  task automatic queue_peak_tiles(input wse_job job);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int n = 0; n < PEAK_BLOCKS; n++) begin
+        wse_tile tile;
+        tile = make_tile(job, s, n, 14000, DATA_TYPICAL);
+        for (int r = 0; r < ROWS; r++) begin
+          tile.rows[r] = peak_row(tile.rows[r], n < 4, r);
+          for (int j = 0; j < BLOCKS; j++) begin
+            tile.scales[r][8*j +: 8] = 8'(197 - peak_exponent(n, r) + (r + j) % 4);
+          end
+        end
+        job.add(tile);
+        stack_queue[stimulus_random.below(STACKS)].push_back(tile);
+      end
+    end
   endtask
 
   // Pairs of equal activations in block 0, and on request one infinity and one NaN
