@@ -15,6 +15,11 @@ export PNR_TOOL := laypnr
 export PNR_AIM ?= 1
 export PNR_EFFORT ?= normal
 
+# Run a bench in the simulator, in four states
+# $(1) file list, $(2) top, $(3) seed, $(4) plusargs
+SIMULATOR ?= poppy
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --timescale 1ps/1ps $(4)
+
 # Synthesize one level with the project's script
 # $(1) top, $(2) file list, $(3) SDC, $(4) output folder, $(5) parameters, $(6) black boxes, $(7) macro Liberty
 define synthesize
