@@ -300,6 +300,17 @@ another tile's words shows in the results.
       position around the last row read. This needs a receive path that can
       pass a gap inside a tile.
 
+``scale_after_start``
+   1. On slice 1, tile B is complete in its slot when tile A arrives from
+      stack 0, and tile C follows A on the same stack with pauses before
+      its beats 2, 3 and 4.
+   2. The pauses leave bank group 0 free only in the cycle after A's start
+      and bank group 1 free once two cycles later. From then on C's writes
+      and A's row reads keep both groups busy until A's last row read.
+   3. Expect B's rows 0 to 15 to use B's own scale word 0, which can only be
+      read after A's reads, and A's credit one cycle later than with A
+      alone, because A's row 1 waits for C's beat 3.
+
 ``first_tile_head``
    1. After a reset, and again after a job start, tiles 2, 0 and 1 of a slice
       arrive in that order before any of them starts (tile 2 from stack 1,
