@@ -54,8 +54,8 @@ and the floorplan, reset, scan and route checks. Open: the item in
 | slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
 | bench runs | all pass | 12 of 12, 16 of 16 sign-off items | 9d08943, runs s10 and t58 |
 | gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s10 and t58 |
-| line and branch coverage | 90% | 99.83% and 99.27% | ebe54a4, sign-off coverage |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 26 and 19 / 27 and 18 caught (the top's first draw sits at its bar, see `runs/t58_top_signoff.rst`) | sign-off mutants, runs t58 and s10 |
+| line and branch coverage | 90% | 99.84% and 99.34% | 86edfaf, sign-off coverage group |
+| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 28 and 19 / 28 and 18 caught | sign-off mutants group, top at commit 86edfaf, slice at 88e0e66 |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t50 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
