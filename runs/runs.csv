@@ -87,3 +87,5 @@ t58,wse,routed,reference,0.51,0,6.23,6170,0,207537,,t52_top_reference_view.rst
 t59,wse,routed,stopped (path straightening put back),,,,,,,,t52_top_reference_view.rst
 t58,wse,sign-off,sign-off,-3.9,-3.9,4.8,,0,,,t58_top_signoff.rst
 t60,wse,routed,reference,7.40,0,6.38,6170,0,207532,,t52_top_reference_view.rst
+s11,wse_slice,sign-off,sign-off,12.3,0,8.5,,0,,,t60_top_signoff.rst
+t60,wse,sign-off,sign-off,3.3,0,4.9,,0,,,t60_top_signoff.rst

@@ -2,19 +2,19 @@ name,figure,value
 wse,bench_cycles,3256
 wse,bench_cycles_per_tile,9
 wse,bench_slice_tile_cycles,32
-wse,cell_area_um2,14729.7
+wse,cell_area_um2,14725.4
 wse,core_area_um2,302960
 wse,die_area_um2,304214
 wse,excepted_endpoints,536
 wse,exceptions,8
-wse,hold_slack_ns,0.004792
+wse,hold_slack_ns,0.004864
 wse,max_delays_ns,0.74
 wse,period_ns,0.74
-wse,power_mw,679.477
-wse,setup_slack_ns,-0.003884
+wse,power_mw,679.472
+wse,setup_slack_ns,0.003322
 wse,synth_cells,41482
 wse,timed_endpoints,87278
-wse,wire_length_um,3.16476e+06
+wse,wire_length_um,3.165e+06
 wse_slice,bench_cycles,3256
 wse_slice,bench_cycles_per_tile,9
 wse_slice,bench_slice_tile_cycles,32

@@ -21,69 +21,68 @@ store (eight SRAMs), the result assembly and the register port.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed with no router
-violation and have GDS. The slice `wse_slice` is signed off: its whole
-sign-off run s10 gave SIGNOFF PASS with all 28 groups passing, at commit
-9d08943, and recorded its figures in `runs/signoff.csv`; its layout is
-unchanged since, and its abstract now also obstructs its own V5 cuts in
-its pin strip (commit 36c2d04). The top's layout is run t60 (flow at commit
-64cc6fe; `runs/t52_top_reference_view.rst`): the routed stage ends with
+Both levels are **signed off**. `make signoff`, run as one command on a
+clean checkout of commit 3b19566, rebuilt both levels from the RTL to GDS
+and gave SIGNOFF PASS on the slice `wse_slice` (run s11, 28 groups) and on
+the top `wse` (run t60, 29 groups), and `make checks` passed after them
+(`runs/t60_top_signoff.rst`). The rebuilt layouts equal those of the
+working runs byte for byte: the slice's that of run s07 (signed off before
+in run s10), the top's that of run t60. The top's routed stage ends with
 corrections made on sign-off's own extraction, which the layout tool's
-extraction did not match (up to 14.5 ps apart on the strip's clock routes),
-and now moves the last gate of a late path beside its end where the path
-detoured to it. Sign-off's slack, electrical and clocks groups pass on it:
-setup +3.3 ps (SS), hold +4.9 ps (FF), port skew 34.9 ps. Run t58, the
-layout before, gave SIGNOFF OPEN in its whole sign-off run
-(`runs/t58_top_signoff.rst`), every group passing but setup, which missed
-by 3.9 ps at stack 1's strip clock gate enable; that enable now has
-+114.9 ps. A whole sign-off run of run t60's layout is not yet recorded.
-The RTL is frozen (see below).
+extraction does not match, and moves the last gate of a late path beside
+its end where the path detoured to it (`runs/t52_top_reference_view.rst`).
+Its worst setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port
+skew is 34.9 ps of the 37 allowed. The RTL is frozen (see below).
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
 protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
-abstract used at the top, equivalence of the layout netlists, port skew,
-and the floorplan, reset, scan and route checks. Open: the item in
-`signoff/pending` (global route overflow before detailed routing), a whole
-`make signoff` run, and the two late changes.
+abstract used at the top, equivalence of the layout netlists, the whole
+sign-off of both levels, `make signoff`, and the floorplan, reset, scan and
+route checks. Open: the item in `signoff/pending` (global route overflow
+before detailed routing at the top, which detailed routing clears), and the
+two late changes.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 9d08943, sign-off bench, run s10 |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 9d08943, sign-off bench, run s10 |
-| bench runs | all pass | 12 of 12, 16 of 16 sign-off items | 9d08943, runs s10 and t58 |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s10 and t58 |
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 3b19566, sign-off bench, run t60 |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 3b19566, sign-off bench, run t60 |
+| bench runs | all pass | 12 of 12, 16 of 16 sign-off items at the top; 12 of 12 in the simulator too | 3b19566, runs s11 and t60; 9f273d6, `make bench-sim` |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s11 and t60 |
 | line and branch coverage | 90% | 99.84% and 99.34% | 86edfaf, sign-off coverage group |
 | mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 28 and 19 / 28 and 18 caught | sign-off mutants group, top at commit 86edfaf, slice at 88e0e66 |
 | slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
 | top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t50 |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
-| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | run s10, sign-off slack |
+| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | runs s10 and s11, sign-off slack |
 | top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +7.40 / +6.38 ps | 64cc6fe, run t60 |
-| top routed setup / hold, sign-off | no violation | setup +3.3 ps (SS, func), hold +4.9 ps (FF) | 64cc6fe, run t60, sign-off slack |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see below) | 50a7b9c, run t60, `make checks` |
+| top routed setup / hold, sign-off | no violation | setup +3.3 ps (SS, func), hold +4.9 ps (FF) | 3b19566, run t60, sign-off slack |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see below) | 3b19566, run t60, `make checks` |
 | slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps at worst over SS, TT and FF | 64cc6fe, run t60, sign-off clocks |
+| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps at worst over SS, TT and FF | 3b19566, run t60, sign-off clocks |
 | router violations | none | slice 0, top 0 | runs s07, t60 |
 | top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t60, sign-off electrical |
 | global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t60 routes it again, identically), open |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% | runs s07, t60 |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s10, t58 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s10, t58 |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s07, t60 |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s07, t60 |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% | runs s11, t60, `make checks` |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s11, t60 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
 
 A run's figures come from the scripts at the commit that added its row to
 `runs/runs.csv`; its record in `runs/` gives the report lines.
 
-`make signoff` has not yet been run as one command from a clean checkout
-to its end; it runs the slice's sign-off beside the top's layout.
-`make checks` passed on run t60's layout: flat timing at SS and FF in both
-modes (its SPEF files come from sign-off's extractor, run on each level's
-final DEF), the scan shift and four-state reset of both final netlists, the
-SLVT share and the floorplan checks. Flat timing judges paths between
+`make signoff` ran to its end on a clean checkout of commit 3b19566 in
+3 h 00 min and exited 0 (`runs/t60_top_signoff.rst`). It runs the slice's
+sign-off beside the top's layout, then the top's, each writing its figures
+to `runs/signoff.csv`, and then `make checks`: flat timing at SS and FF in
+both modes (its SPEF files come from sign-off's extractor, run on each
+level's final DEF), the scan shift and four-state reset of both final
+netlists, the SLVT share and the floorplan checks. That run's bench caught
+26 of 30 and 19 of 20 of the top's mutants; the bench has since caught 28
+and 19 (the mutants row above). Flat timing judges paths between
 registers. With the ports included it reads -0.7 ps of hold at FF on four
 inputs of the activation store (`s_axis_act_tdata[21]` to
 `u_act_store.g_write[1].data[21]`), where sign-off reads +4.9 ps on the
