@@ -671,8 +671,8 @@ Routed top
 
 The top is routed on M2 to M7 with no router violation (runs t32 to t60).
 In run t60 its routed stage ends at +7.40 ps of setup and +6.38 ps of hold
-on sign-off's extraction (sign-off reads +3.3 and +4.9 ps), with a cell
-area of 207,532 um2.
+on sign-off's extraction, with a cell area of 207,532 um2. Sign-off passes
+on it with +3.3 ps of setup and +4.9 ps of hold (``runs/t60_top_signoff.rst``).
 
 .. image:: images/wse_routed.png
    :width: 100%
