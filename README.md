@@ -52,8 +52,8 @@ two late changes.
 | gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s11 and t60 |
 | line and branch coverage | 90% | 99.84% and 99.34% | 86edfaf, sign-off coverage group |
 | mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 28 and 19 / 28 and 18 caught | sign-off mutants group, top at commit 86edfaf, slice at 88e0e66 |
-| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | run s10 |
-| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,494 after synthesis | runs t32, t50 |
+| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | runs s10 and s11, sign-off size |
+| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,482 after synthesis | run t60, sign-off size |
 | slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
 | top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
 | slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | runs s10 and s11, sign-off slack |
