@@ -195,4 +195,5 @@ include tb/bench.mk
 include model/murphi/model.mk
 -include flow/wse_slice/backend.mk
 -include flow/wse/backend.mk
+include eco/eco.mk
 include ci.mk

@@ -36,3 +36,9 @@ macro_mw = { fakeram_256x128 = 5.0 }
 [[goal]]
 figure = "bench_slice_tile_cycles"
 max = 32
+
+# Slice outline, fixed at RTL freeze: 168.912 um x 267.84 um (about 1:1.6, 56% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 45241
+max = 45242
