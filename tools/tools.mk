@@ -41,3 +41,4 @@ export LONG_WIRE_REPEATERS_TCL := $(PROJECT_DIR)/tools/hooks/long_wire_repeaters
 export LATE_PATH_FIXES_TCL := $(PROJECT_DIR)/tools/hooks/late_path_fixes.tcl
 export PORT_CLOCK_TCL := $(PROJECT_DIR)/tools/hooks/port_clock.tcl
 export REFERENCE_VIEW_TCL := $(PROJECT_DIR)/tools/hooks/reference_view.tcl
+export ECO_NETLIST_TCL := $(PROJECT_DIR)/tools/hooks/eco_netlist.tcl
