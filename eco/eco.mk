@@ -21,8 +21,85 @@ eco-src:
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	python3 eco/design_json.py designs/$(ECO_LEVEL).json $(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC)) $(ECO_BUILD)/design.json
 
 # Run the bench on the changed tree
 eco-bench: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench \
 	  BENCH_BUILD=$(ECO_BUILD)/bench BENCH_JOBS=$(THREADS) $(if $(BENCH_RUNS_ECO),BENCH_RUNS="$(BENCH_RUNS_ECO)")
+
+# Level of each change, and its base database
+ECO_LEVEL_slice_rne := wse_slice
+ECO_LEVEL_top_round_robin := wse
+ECO_LEVEL = $(ECO_LEVEL_$(ECO))
+ECO_BASE_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
+ECO_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO)
+ECO_SDC_wse_slice = $(SLICE_SDC)
+ECO_SDC_wse = $(TOP_SDC)
+ECO_PARAMS_wse_slice = LANES=$(SLICE_LANES)
+ECO_BOXES_wse = wse_slice
+ECO_MACRO_LIBS_wse = $(ECO_SLICE_VIEWS)/wse_slice_slow.lib
+ECO_LEFS_wse = $(ECO_SLICE_VIEWS)/wse_slice.lef
+# The top's change is timed on the changed slice's views
+ECO_SLICE_VIEWS ?= $(BUILD)/eco/slice_rne/final
+
+.PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top
+
+# Synthesize the changed level from the changed RTL
+eco-synth: eco-src
+	(ls $(ECO_SRC)/rtl/common/*_pkg.sv $(ECO_SRC)/rtl/$(if $(filter wse,$(ECO_LEVEL)),top,slice)/*_pkg.sv 2>/dev/null || true; \
+	 ls $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/$(if $(filter wse,$(ECO_LEVEL)),top,slice)/*.sv | grep -v _pkg.sv) > $(ECO_BUILD)/files.f
+	$(call synthesize,$(ECO_LEVEL),$(ECO_BUILD)/files.f,$(ECO_SDC_$(ECO_LEVEL)),$(ECO_BUILD)/synth,$(ECO_PARAMS_$(ECO_LEVEL)),$(ECO_BOXES_$(ECO_LEVEL)),$(ECO_MACRO_LIBS_$(ECO_LEVEL)))
+
+# Carry the base's scan chains onto the new netlist, then change the routed
+# base into it
+eco-layout: eco-synth
+	ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_SCAN_MAP=$(ECO_BUILD)/scan.map \
+	  $(LAYOUT_TOOL) -exit flow/scripts/eco_scan_map.tcl > $(ECO_BUILD)/scan_map.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/scan_map.log; exit 1)
+	ECO_NETLIST=$(ECO_BUILD)/synth/$(ECO_LEVEL).v ECO_TOP=$(ECO_LEVEL) ECO_SCAN_MAP=$(ECO_BUILD)/scan.map \
+	  ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v ECO_EXTRA_LEFS="$(ECO_LEFS_$(ECO_LEVEL))" \
+	  $(LAYOUT_TOOL) -exit flow/scripts/eco_scan_netlist.tcl > $(ECO_BUILD)/scan_netlist.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/scan_netlist.log; exit 1)
+	grep "eco scan" $(ECO_BUILD)/scan_netlist.log
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_base.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_base.sdc
+	$(call orfs,$(ECO_LEVEL),run FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/stage.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/stage.log; exit 1)
+	grep "eco stage:" $(ECO_BUILD)/stage.log
+	$(call orfs,$(ECO_LEVEL),FLOW_VARIANT=$(ECO) do-6_report do-gds,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/finish.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/finish.log; exit 1)
+
+# Hand the changed level to sign-off: DEF, netlist, GDS and the new netlist
+eco-final:
+	mkdir -p $(ECO_BUILD)/final
+	DEF_SOURCE=$(ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(ECO_BUILD)/final/$(ECO_LEVEL).def \
+	  NETLIST_OUTPUT=$(ECO_BUILD)/final/$(ECO_LEVEL).v \
+	  $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(ECO_BUILD)/final/def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/$(ECO_LEVEL).gds
+	cp $(ECO_BUILD)/synth/$(ECO_LEVEL).v $(ECO_BUILD)/final/$(ECO_LEVEL)_synth.v
+	EXTRACT_LEFS="$(EXTRACT_LEFS_$(ECO_LEVEL))" EXTRACT_DEF=$(ECO_BUILD)/final/$(ECO_LEVEL).def \
+	  EXTRACT_SPEF=$(ECO_BUILD)/final/$(ECO_LEVEL).spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(REFERENCE_EXTRACTOR) -threads $(THREADS) -exit flow/scripts/reference_extract.tcl \
+	  > $(ECO_BUILD)/final/spef.log 2>&1 && grep "reference extraction:" $(ECO_BUILD)/final/spef.log
+
+# The changed slice's timing views, each corner in a session of its own;
+# pins and outline are frozen, so its LEF is the base's
+eco-abstract:
+	for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory eco-abstract-corner ECO=$(ECO) ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+	cp $(ECO_RESULTS)/wse_slice_slow.lib $(ECO_RESULTS)/wse_slice_typical.lib $(ECO_RESULTS)/wse_slice_fast.lib \
+	  $(ECO_BUILD)/final/
+	cp $(BUILD)/wse_slice/final/wse_slice.lef $(ECO_BUILD)/final/
+
+eco-abstract-corner:
+	$(call orfs,wse_slice,run FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_CORNER),$(SLICE_SDC))
+
+eco-slice:
+	$(MAKE) --no-print-directory eco-layout ECO=slice_rne
+	$(MAKE) --no-print-directory eco-final ECO=slice_rne
+	$(MAKE) --no-print-directory eco-abstract ECO=slice_rne

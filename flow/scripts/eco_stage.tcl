@@ -1,0 +1,154 @@
+# Late change on a routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_base.odb 6_0_eco_base.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Record every placed cell of the base
+set base_place [dict create]
+set base_status [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set base_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set base_status [$inst getName] [$inst getPlacementStatus]
+}
+puts "eco stage: base of [dict size $base_place] cells besides fillers"
+
+# Hold every base cell in place, so that only new cells are placed
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Take the new netlist and place its cells beside their logic
+source $::env(ECO_NETLIST_TCL)
+eco_open_session
+eco_take_netlist $::env(ECO_SCAN_NETLIST)
+
+# Follow a clock pin back through buffers to the gate or port at its root
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Clock each new flop from the leaf of the nearest base flop under the same gate
+set added {}
+set listing [open $::env(ECO_SCAN_NETLIST).added r]
+foreach line [split [read $listing] "\n"] {
+  if {$line ne ""} {
+    lappend added $line
+  }
+}
+close $listing
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $base_place [$inst getName]]} {
+    lappend base_flops $inst
+  }
+}
+foreach name $added {
+  set inst [$block findInst $name]
+  set clock [$inst findITerm CLK]
+  set root [clock_root $clock]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach other $base_flops {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[clock_root [$other findITerm CLK]] ne $root} {
+      continue
+    }
+    set best $other
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    utl::error FLW 41 "eco stage: no base flop shares the clock gate $root of $name"
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  $clock disconnect
+  $clock connect $leaf
+  puts [format "eco stage: new flop %s joins leaf %s of %s, beside %s (%.1f um)" \
+    $name [$leaf getName] $root [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Place and route what changed
+eco_place_and_route
+
+# Give the base cells back their own status
+dict for {name status} $base_status {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
+}
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# Count what changed against the base
+set moved 0
+set removed 0
+set resized 0
+dict for {name place} $base_place {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr removed
+    continue
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 0 2]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne [lindex $place 3]} {
+    incr resized
+  }
+}
+set added_cells 0
+set total 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  incr total
+  if {![dict exists $base_place [$inst getName]]} {
+    incr added_cells
+  }
+}
+puts [format "eco stage: %d cells added, %d removed, %d resized, %d moved of %d (%.3f%%)" \
+  $added_cells $removed $resized $moved [dict size $base_place] [expr {100.0 * $moved / [dict size $base_place]}]]
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
