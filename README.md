@@ -133,6 +133,7 @@ Build outputs go to `build/`, which can be a link to a cache folder.
 | `doc/interface.rst` | ports of both levels, register map, where requests meet |
 | `doc/physical_plan.rst` | floorplan, power grid, scan and clock plan, with the derived sizes |
 | `doc/constraints.rst` | timing budgets and exceptions |
+| `doc/integration.rst` | placement, supply, clocks, port budgets, resets, scan and hand-off views for the chiplet integrator |
 | `doc/design_review.rst` | review findings and what covers each |
 | `doc/protocol_models.rst` | the Murphi models |
 | `doc/checks.rst`, `doc/floorplan_check.rst` | the project's own checks |
