@@ -1,18 +1,21 @@
 # Late change steps on the layout tool's own commands
 
-# Open the incremental session before any edit
+# Nothing to open before the netlist is taken
 proc eco_open_session {} {
-  follow_edits
 }
 
 # Have the routed design take on the new netlist: cells and wires that
-# still serve stay, and new cells get a place beside their logic
+# still serve stay, new cells are placed beside their logic, repaired on
+# the paths that the change slowed, and globally routed. The incremental
+# session is opened after it, so that the clock edits of new flops that
+# follow are routed with the rest.
 proc eco_take_netlist {netlist} {
-  set changed [update_netlist $netlist]
-  puts "eco stage: $changed nets changed by the new netlist"
+  estimate_parasitics -placement
+  update_layout -setup_margin $::env(ECO_SETUP_MARGIN) $netlist
+  follow_edits
 }
 
-# Place the new cells, route the changed nets and close the session
+# Route what changed in detail and close the session
 proc eco_place_and_route {} {
   set result [follow_edits -detailed]
   puts "eco stage: placed and routed, $result"
