@@ -34,6 +34,9 @@ ECO_LEVEL_top_round_robin := wse
 ECO_LEVEL = $(ECO_LEVEL_$(ECO))
 ECO_BASE_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
 ECO_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO)
+# Setup slack that repair aims for on the paths that a change slowed, in ps
+export ECO_SETUP_MARGIN ?= 10
+
 ECO_SDC_wse_slice = $(SLICE_SDC)
 ECO_SDC_wse = $(TOP_SDC)
 ECO_PARAMS_wse_slice = LANES=$(SLICE_LANES)
