@@ -5,6 +5,10 @@ POPPY ?= poppy
 CHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1800
 
+# Design description and work folder of a changed revision; empty for the base
+EQUIV_DESIGN ?=
+EQUIV_NAME ?=
+
 # Netlists under check; CI points these at the last netlist of the flow
 SLICE_NETLIST ?= $(BUILD)/wse_slice/synth/wse_slice.v
 TOP_NETLIST ?= $(BUILD)/wse/synth/wse.v
@@ -17,12 +21,14 @@ eqcheck-slice: $(BUILD)/wse_slice/files.f
 	SYNTH_FILES=$(SLICE_LIST) SYNTH_SDC=$(SLICE_SDC) SYNTH_PARAMS="LANES=$(SLICE_LANES)" \
 	SYNTH_BLACKBOXES="" SYNTH_MACRO_LIBS="" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
+	EQUIV_DESIGN=$(EQUIV_DESIGN) EQUIV_NAME=$(EQUIV_NAME) \
 	tools/eqcheck/equivalence.sh wse_slice $(SLICE_NETLIST)
 
 eqcheck-top: $(BUILD)/wse/files.f
 	SYNTH_FILES=$(TOP_LIST) SYNTH_SDC=$(TOP_SDC) SYNTH_PARAMS="" \
 	SYNTH_BLACKBOXES="wse_slice" SYNTH_MACRO_LIBS="$(SLICE_SLOW_LIB)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(CHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
+	EQUIV_DESIGN=$(EQUIV_DESIGN) EQUIV_NAME=$(EQUIV_NAME) \
 	tools/eqcheck/equivalence.sh wse $(TOP_NETLIST)
 
 # Four-state reset check, on the RTL and on the netlists with the kit's cells

@@ -14,7 +14,8 @@ fi
 
 # Work in the real folder, since eqcheck refuses a path through a link and
 # inputs in its own folder
-work=$(realpath build)/checks/eqcheck/$level
+design=${EQUIV_DESIGN:-designs/$level.json}
+work=$(realpath build)/checks/eqcheck/${EQUIV_NAME:-$level}
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equivalence: $level, $netlist in $work"
@@ -53,7 +54,7 @@ parameters=()
 for parameter in $SYNTH_PARAMS; do
   parameters+=(-G "$parameter")
 done
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 ${GATESYN:-gatesyn} ref --top "$level" "${libs[@]}" "${boxes[@]}" "${parameters[@]}" \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
