@@ -196,4 +196,5 @@ include model/murphi/model.mk
 -include flow/wse_slice/backend.mk
 -include flow/wse/backend.mk
 include eco/eco.mk
+include flow/handoff.mk
 include ci.mk

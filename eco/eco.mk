@@ -45,8 +45,9 @@ ECO_MACRO_LIBS_wse = $(ECO_SLICE_VIEWS)/wse_slice_slow.lib
 ECO_LEFS_wse = $(ECO_SLICE_VIEWS)/wse_slice.lef
 # The top's change is timed on the changed slice's views
 ECO_SLICE_VIEWS ?= $(BUILD)/eco/slice_rne/final
+ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS)
 
-.PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top
+.PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top eco-equivalence-slice eco-equivalence-top
 
 # Synthesize the changed level from the changed RTL
 eco-synth: eco-src
@@ -70,10 +71,10 @@ eco-layout: eco-synth
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_base.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_base.sdc
 	$(call orfs,$(ECO_LEVEL),run FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_stage.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/stage.log 2>&1 \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v $(ECO_FLOW_ARGS_$(ECO_LEVEL)),$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/stage.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/stage.log; exit 1)
 	grep "eco stage:" $(ECO_BUILD)/stage.log
-	$(call orfs,$(ECO_LEVEL),FLOW_VARIANT=$(ECO) do-6_report do-gds,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/finish.log 2>&1 \
+	$(call orfs,$(ECO_LEVEL),FLOW_VARIANT=$(ECO) $(ECO_FLOW_ARGS_$(ECO_LEVEL)) do-6_report do-gds,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/finish.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/finish.log; exit 1)
 
 # Hand the changed level to sign-off: DEF, netlist, GDS and the new netlist
@@ -106,3 +107,18 @@ eco-slice:
 	$(MAKE) --no-print-directory eco-layout ECO=slice_rne
 	$(MAKE) --no-print-directory eco-final ECO=slice_rne
 	$(MAKE) --no-print-directory eco-abstract ECO=slice_rne
+
+eco-top:
+	$(MAKE) --no-print-directory eco-layout ECO=top_round_robin
+	$(MAKE) --no-print-directory eco-final ECO=top_round_robin
+
+# Prove each changed netlist equal to its changed RTL
+eco-equivalence-slice:
+	$(MAKE) --no-print-directory eqcheck-slice ECO=slice_rne SLICE_LIST=$(BUILD)/eco/slice_rne/files.f \
+	  SLICE_NETLIST=$(BUILD)/eco/slice_rne/final/wse_slice.v \
+	  EQUIV_DESIGN=$(BUILD)/eco/slice_rne/design.json EQUIV_NAME=slice_rne
+
+eco-equivalence-top:
+	$(MAKE) --no-print-directory eqcheck-top ECO=top_round_robin TOP_LIST=$(BUILD)/eco/top_round_robin/files.f \
+	  TOP_NETLIST=$(BUILD)/eco/top_round_robin/final/wse.v SLICE_SLOW_LIB=$(ECO_SLICE_VIEWS)/wse_slice_slow.lib \
+	  EQUIV_DESIGN=$(BUILD)/eco/top_round_robin/design.json EQUIV_NAME=top_round_robin

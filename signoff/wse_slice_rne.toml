@@ -17,7 +17,8 @@ gds = "build/eco/$eco/final/wse_slice.gds"
 [frozen]
 start = "build/wse_slice/final/wse_slice.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-reason = "a late change on the signed-off layout may add cells and move at most 1% of the level's cells; the clock tree is frozen"
+except = ["u_datapath.u_accum.add_sticky$_DFF_P_", "u_datapath.u_accum.aligned_round$_DFF_P_", "u_datapath.u_accum.round_increment$_DFF_P_"]
+reason = "a late change on the signed-off layout may add cells and move at most 1% of the level's cells, and its clock tree is frozen; the three new flops of the rounding (round bit, sticky bit, increment) are sinks added to existing leaves of u_datapath.u_accum_clock_gate, the gate of the accumulator registers beside them, with no tree cell added, moved or resized"
 
 # Cells moved by the change, as a share of the placed cells that sign-off's
 # placement check counts (standard cells, taps and SRAMs, without fillers)
