@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff checks model-install route-check-slice route-check-top
+.PHONY: checks-eco ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff checks model-install route-check-slice route-check-top
 
 # Run every landing's checks, stopping at the first failure
 ci:
@@ -101,4 +101,26 @@ checks:
 	$(MAKE) --no-print-directory slvt-check \
 	  SLVT_DESIGNS="$(BUILD)/wse_slice/final/wse_slice.def $(BUILD)/wse/final/wse.def" || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top || status=1; \
+	exit $$status
+
+# The same checks on the changed revision
+ECO_SLICE_FINAL = $(BUILD)/eco/slice_rne/final
+ECO_TOP_FINAL = $(BUILD)/eco/top_round_robin/final
+
+checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat-eco \
+	  FLAT_TOP_FINAL=$(ECO_TOP_FINAL) FLAT_SLICE_FINAL=$(ECO_SLICE_FINAL) || status=1; \
+	SCAN_REPORT=$(ECO_SLICE_FINAL)/scan_chains.txt SCAN_CHECK_DIR=$(BUILD)/checks/scan/slice_rne \
+	  $(MAKE) --no-print-directory scan-check-slice SLICE_NETLIST=$(ECO_SLICE_FINAL)/wse_slice.v || status=1; \
+	SCAN_REPORT=$(ECO_TOP_FINAL)/scan_chains.txt SLICE_SCAN_REPORT=$(ECO_SLICE_FINAL)/scan_chains.txt \
+	  SCAN_CHECK_DIR=$(BUILD)/checks/scan/top_round_robin \
+	  $(MAKE) --no-print-directory scan-check-top \
+	  SLICE_NETLIST=$(ECO_SLICE_FINAL)/wse_slice.v TOP_NETLIST=$(ECO_TOP_FINAL)/wse.v || status=1; \
+	$(MAKE) --no-print-directory reset-check-netlist \
+	  SLICE_NETLIST=$(ECO_SLICE_FINAL)/wse_slice.v TOP_NETLIST=$(ECO_TOP_FINAL)/wse.v || status=1; \
+	$(MAKE) --no-print-directory slvt-check \
+	  SLVT_DESIGNS="$(ECO_SLICE_FINAL)/wse_slice.def $(ECO_TOP_FINAL)/wse.def" || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top CHECK_BUILD=$(BUILD)/fpcheck-eco \
+	  CHECK_SLICE_DEF=$(ECO_SLICE_FINAL)/wse_slice.def CHECK_TOP_DEF=$(ECO_TOP_FINAL)/wse.def || status=1; \
 	exit $$status

@@ -84,6 +84,10 @@ eco-final:
 	  NETLIST_OUTPUT=$(ECO_BUILD)/final/$(ECO_LEVEL).v \
 	  $(LAYOUT_TOOL) -exit flow/scripts/write_def.tcl > $(ECO_BUILD)/final/def.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/$(ECO_LEVEL).gds
+	ECO_FINAL_DB=$(ECO_RESULTS)/6_final.odb ECO_SCAN_REPORT=$(ECO_BUILD)/final/scan_chains.txt \
+	  ECO_BASE_SCAN_REPORT=$(BUILD)/$(ECO_LEVEL)/reports/asap7/$(ECO_LEVEL)/base/scan_chains.txt \
+	  $(LAYOUT_TOOL) -exit flow/scripts/eco_scan_report.tcl > $(ECO_BUILD)/final/scan_report.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/final/scan_report.log; exit 1)
 	cp $(ECO_BUILD)/synth/$(ECO_LEVEL).v $(ECO_BUILD)/final/$(ECO_LEVEL)_synth.v
 	EXTRACT_LEFS="$(EXTRACT_LEFS_$(ECO_LEVEL))" EXTRACT_DEF=$(ECO_BUILD)/final/$(ECO_LEVEL).def \
 	  EXTRACT_SPEF=$(ECO_BUILD)/final/$(ECO_LEVEL).spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \

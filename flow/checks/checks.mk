@@ -35,7 +35,9 @@ floorplan-check-top:
 
 # Flat timing of both levels' routed netlists and extracted wires, at the
 # slow and fast corners in both modes
-FLAT_BUILD = $(PROJECT_DIR)/build/flat
+FLAT_BUILD ?= $(PROJECT_DIR)/build/flat
+FLAT_TOP_FINAL ?= $(BUILD)/wse/final
+FLAT_SLICE_FINAL ?= $(BUILD)/wse_slice/final
 CELL_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs = $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(CELL_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*))) \
   $(CELL_LIB_DIR)/fakeram_256x128.lib
@@ -50,8 +52,8 @@ flat-timing:
 	    libs="$(call flat_libs,SS)"; \
 	    if [ $$corner = fast ]; then libs="$(call flat_libs,FF)"; fi; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) FLAT_REPORTS=$(FLAT_BUILD) \
-	      FLAT_TOP_NETLIST=$(BUILD)/wse/final/wse.v FLAT_TOP_SPEF=$(BUILD)/wse/final/wse.spef \
-	      FLAT_SLICE_NETLIST=$(BUILD)/wse_slice/final/wse_slice.v FLAT_SLICE_SPEF=$(BUILD)/wse_slice/final/wse_slice.spef \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL)/wse.v FLAT_TOP_SPEF=$(FLAT_TOP_FINAL)/wse.spef \
+	      FLAT_SLICE_NETLIST=$(FLAT_SLICE_FINAL)/wse_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_FINAL)/wse_slice.spef \
 	      FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
 	      $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/flow/checks/flat_timing.tcl > $(FLAT_BUILD)/$${corner}_$${mode}.log 2>&1 || status=1; \
 	    grep "^flat timing:" $(FLAT_BUILD)/$${corner}_$${mode}.log || { echo "flat timing: $$corner $$mode gave no result"; status=1; }; \
