@@ -14,6 +14,15 @@ package wse_model_pkg;
   localparam int BLOCK_SIZE = 32;
   localparam int BEATS_PER_TILE = 36;
 
+  // Rounding of the FP32 accumulation
+  typedef enum bit {
+    ROUND_TOWARD_ZERO,
+    ROUND_NEAREST_EVEN
+  } rounding_t;
+
+  // The bench sets this once, before its first job, to the design's rounding
+  rounding_t accumulation_rounding = ROUND_TOWARD_ZERO;
+
   // Block sum of the first window, before scaling
   typedef struct {
     bit          nan;
@@ -151,10 +160,11 @@ package wse_model_pkg;
     return row_to_fp32(total, largest);
   endfunction
 
-  // Add two FP32 values rounding toward zero
+  // Add two FP32 values rounding toward zero or to nearest even
   // The exact sum is formed in a wide integer, so no guard or sticky logic is
-  // needed and the truncation is that of the exact value.
-  function automatic logic [31:0] fp32_add(logic [31:0] a, logic [31:0] b);
+  // needed and the rounding is that of the exact value.
+  function automatic logic [31:0] fp32_add(logic [31:0] a, logic [31:0] b,
+                                           rounding_t rounding = ROUND_TOWARD_ZERO);
     int exponent_a;
     int exponent_b;
     int smallest;
@@ -165,6 +175,8 @@ package wse_model_pkg;
     logic [287:0] magnitude_b;
     logic [287:0] total;
     logic [287:0] significand;
+    logic [287:0] dropped;
+    logic [287:0] half;
 
     exponent_a = a[30:23];
     exponent_b = b[30:23];
@@ -209,20 +221,35 @@ package wse_model_pkg;
       end
     end
     exponent = smallest + leading - 23;
+    significand = (leading >= 23) ? (total >> (leading - 23)) : (total << (23 - leading));
+
+    // Round the dropped bits to nearest even, carrying into the exponent
+    if (rounding == ROUND_NEAREST_EVEN && leading > 23) begin
+      dropped = total & ((288'(1) << (leading - 23)) - 288'(1));
+      half = 288'(1) << (leading - 24);
+      if (dropped > half || (dropped == half && significand[0])) begin
+        significand = significand + 288'(1);
+      end
+      if (significand[24]) begin
+        significand = significand >> 1;
+        exponent++;
+      end
+    end
+
+    // Saturate and flush on the rounded value
     if (exponent >= 255) begin
       return sign ? FP32_NEG_MAX : FP32_POS_MAX;
     end
     if (exponent <= 0) begin
       return 32'h0;
     end
-    significand = (leading >= 23) ? (total >> (leading - 23)) : (total << (23 - leading));
     return {sign, exponent[7:0], significand[22:0]};
   endfunction
 
   // Accumulate one tile's row sum into a row's accumulator
   function automatic logic [31:0] accumulate(logic [31:0] accumulator, logic [31:0] sum,
                                              bit first_tile);
-    return fp32_add(first_tile ? 32'h0 : accumulator, sum);
+    return fp32_add(first_tile ? 32'h0 : accumulator, sum, accumulation_rounding);
   endfunction
 
   // Pack rows 8k to 8k+7 of a row block's results into result beat k
