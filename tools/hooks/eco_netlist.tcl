@@ -21,3 +21,23 @@ proc eco_place_and_route {} {
   puts "eco stage: placed and routed, $result"
   global_route -end_incremental
 }
+
+# Repair setup and then hold on the parasitics in memory, and route the
+# repairs in detail
+proc eco_repair_round {} {
+  follow_edits
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set result [follow_edits -detailed]
+  puts "eco stage: repaired and routed, $result"
+  global_route -end_incremental
+}
+
+# Repair hold alone and route the repairs in detail
+proc eco_hold_round {} {
+  follow_edits
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set result [follow_edits -detailed]
+  puts "eco stage: hold repaired and routed, $result"
+  global_route -end_incremental
+}
