@@ -21,7 +21,8 @@ eco-src:
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	python3 eco/design_json.py designs/$(ECO_LEVEL).json $(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC)) $(ECO_BUILD)/design.json
+	python3 eco/design_json.py designs/$(ECO_LEVEL).json $(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC)) $(ECO_BUILD)/design.json \
+	  eco/$(ECO)/design.json
 
 # Run the bench on the changed tree
 eco-bench: eco-src
@@ -34,8 +35,12 @@ ECO_LEVEL_top_round_robin := wse
 ECO_LEVEL = $(ECO_LEVEL_$(ECO))
 ECO_BASE_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
 ECO_RESULTS = $(BUILD)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO)
-# Setup slack that repair aims for on the paths that a change slowed, in ps
+# Setup and hold slack that repair aims for on the paths that a change
+# slowed, in ps. A hold margin just under zero repairs only real misses:
+# at 6 ps the hold repair padded 3,366 ends that met hold narrowly, with
+# 1,120 buffers, and the input ports' setup fell by 100 ps.
 export ECO_SETUP_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= -0.1
 
 ECO_SDC_wse_slice = $(SLICE_SDC)
 ECO_SDC_wse = $(TOP_SDC)
@@ -45,7 +50,9 @@ ECO_MACRO_LIBS_wse = $(ECO_SLICE_VIEWS)/wse_slice_slow.lib
 ECO_LEFS_wse = $(ECO_SLICE_VIEWS)/wse_slice.lef
 # The top's change is timed on the changed slice's views
 ECO_SLICE_VIEWS ?= $(BUILD)/eco/slice_rne/final
-ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+# The top was closed on sign-off's extraction, so its change is repaired on
+# it too
+ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS) ECO_REFERENCE_ROUNDS=2
 
 .PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top eco-equivalence-slice eco-equivalence-top
 
@@ -71,7 +78,8 @@ eco-layout: eco-synth
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_base.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_base.sdc
 	$(call orfs,$(ECO_LEVEL),run FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_stage.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v $(ECO_FLOW_ARGS_$(ECO_LEVEL)),$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/stage.log 2>&1 \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SCAN_NETLIST=$(ECO_BUILD)/$(ECO_LEVEL)_scan.v $(ECO_FLOW_ARGS_$(ECO_LEVEL)) \
+	  ECO_RECTIFY_TCL=$(abspath $(wildcard eco/$(ECO)/rectify.tcl)),$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/stage.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/stage.log; exit 1)
 	grep "eco stage:" $(ECO_BUILD)/stage.log
 	$(call orfs,$(ECO_LEVEL),FLOW_VARIANT=$(ECO) $(ECO_FLOW_ARGS_$(ECO_LEVEL)) do-6_report do-gds,$(ECO_SDC_$(ECO_LEVEL))) > $(ECO_BUILD)/finish.log 2>&1 \

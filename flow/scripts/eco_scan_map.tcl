@@ -29,6 +29,9 @@ proc scan_source {net} {
     if {[regexp {^(SDFH|DFFHQN)} $master]} {
       return [list flop [$inst getName] $inversions]
     }
+    if {[[$inst getMaster] isBlock]} {
+      return [list pin "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+    }
     if {[regexp {^INV} $master]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB)} $master]} {
@@ -57,6 +60,17 @@ foreach inst [$block getInsts] {
   }
   puts $map [join [list flop [$inst getName] $master {*}$source] "\t"]
   incr flops
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [string match scan_in* $pin]} {
+      puts $map [join [list pin "[$inst getName]/$pin" "" {*}[scan_source [$iterm getNet]]] "\t"]
+    }
+  }
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {

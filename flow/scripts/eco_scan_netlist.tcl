@@ -40,6 +40,10 @@ proc source_net {kind name} {
   if {$kind eq "port"} {
     return [[$block findBTerm $name] getNet]
   }
+  if {$kind eq "pin"} {
+    set at [string last / $name]
+    return [[[$block findInst [string range $name 0 $at-1]] findITerm [string range $name $at+1 end]] getNet]
+  }
   return [[[$block findInst $name] findITerm QN] getNet]
 }
 
@@ -144,23 +148,34 @@ proc scan_net {from} {
   incr inverters
   return $output
 }
+# Take a net off a scan pin or port, and remove the tie cell that drove it
+proc release {net} {
+  if {$net ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 dict for {sink from} $source {
   set net [scan_net $from]
   set inst [$block findInst $sink]
+  set at [string last / $sink]
   if {$inst ne "NULL"} {
     [$inst findITerm SE] connect $scan_enable
     [$inst findITerm SI] connect $net
+  } elseif {$at >= 0} {
+    set iterm [[$block findInst [string range $sink 0 $at-1]] findITerm [string range $sink $at+1 end]]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    release $old
   } else {
     set bterm [$block findBTerm $sink]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old
-    }
+    release $old
   }
 }
 write_verilog $::env(ECO_SCAN_NETLIST)

@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Make the change's own corrections on the base first, where it has any
+if {[info exists ::env(ECO_RECTIFY_TCL)] && $::env(ECO_RECTIFY_TCL) ne ""} {
+  source $::env(ECO_RECTIFY_TCL)
+}
+
 # Take the new netlist and place its cells beside their logic
 source $::env(ECO_NETLIST_TCL)
 eco_open_session
@@ -104,6 +109,58 @@ foreach name $added {
 
 # Place and route what changed
 eco_place_and_route
+
+# Extract the layout with sign-off's extractor and read it at both scenes,
+# with the constraints of a sign-off mode again, so that the port budgets
+# take their reference register on the built tree and these figures
+proc eco_reference_mode {mode} {
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(CLOCK_TREE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_reference_extraction {tag} {
+  set def $::env(RESULTS_DIR)/6_0_eco_reference.def
+  set spef $::env(RESULTS_DIR)/6_0_eco_reference.spef
+  set log $::env(LOG_DIR)/6_0_eco_reference_$tag.log
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+      EXTRACT_VIA_OHMS=$::env(EXTRACT_VIA_OHMS) RCX_RULES=$::env(RCX_RULES) \
+      $::env(REFERENCE_EXTRACTOR) -threads $::env(NUM_CORES) -exit $::env(REFERENCE_EXTRACT_TCL) \
+      > $log 2>@1} failure]} {
+    utl::error FLW 43 "eco stage: the reference extraction failed ($failure), see $log"
+  }
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  file delete $def
+  eco_reference_mode func
+  puts "eco stage: $tag reference extraction read"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# Repair the change's paths on that extraction, where the level was closed
+# on it
+set rounds [expr {[info exists ::env(ECO_REFERENCE_ROUNDS)] ? $::env(ECO_REFERENCE_ROUNDS) : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  eco_reference_extraction round$round
+  eco_repair_round
+}
+
+# Repair hold in scan shift too, where new flops joined the chains
+if {$rounds > 0} {
+  eco_reference_extraction shift
+  eco_reference_mode shift
+  report_worst_slack -min
+  eco_hold_round
+}
+if {$rounds > 0} {
+  eco_reference_extraction last
+}
 
 # Give the base cells back their own status
 dict for {name status} $base_status {

@@ -1,0 +1,3 @@
+{
+  "bench_data": ["tests/cases/fp32_add_rne.hex"]
+}
