@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: checks-eco ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff checks model-install route-check-slice route-check-top
+.PHONY: checks-eco ci-eco ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff checks model-install route-check-slice route-check-top
 
 # Run every landing's checks, stopping at the first failure
 ci:
@@ -17,6 +17,8 @@ ci:
 	$(MAKE) --no-print-directory ci-floorplan
 	@echo "ci: equivalence of the last netlists with the RTL"
 	$(MAKE) --no-print-directory ci-equivalence
+	@echo "ci: late changes on the routed databases, proved equal to their RTL"
+	$(MAKE) --no-print-directory ci-eco
 	@echo "ci: all checks passed"
 
 # Check lock, design files, bench and mutants at both levels
@@ -62,6 +64,14 @@ ci-equivalence:
 	$(MAKE) --no-print-directory eqcheck-slice SLICE_NETLIST=$(BUILD)/wse_slice/final/wse_slice.v
 	$(MAKE) --no-print-directory eqcheck-top TOP_NETLIST=$(BUILD)/wse/final/wse.v
 
+# Apply both late changes to the routed databases and prove each changed
+# netlist equal to its changed RTL
+ci-eco:
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco-equivalence-slice
+	$(MAKE) --no-print-directory eco-equivalence-top
+
 # Install the protocol checker for the models, which run outside CI
 model: model-install
 
@@ -83,6 +93,11 @@ signoff:
 	cat $(BUILD)/signoff/wse_slice.log; \
 	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD)/signoff/wse || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(SIGNOFF) run signoff/wse_slice_rne.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/wse_slice_rne || status=1; \
+	$(SIGNOFF) run signoff/wse_round_robin.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD)/signoff/wse_round_robin || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # The project's own checks on the final layouts

@@ -677,6 +677,64 @@ on it with +3.3 ps of setup and +4.9 ps of hold (``runs/t60_top_signoff.rst``).
 .. image:: images/wse_routed.png
    :width: 100%
 
+Late changes
+------------
+
+Each late change is a stage on the signed-off routed database, and
+``make eco-slice`` and ``make eco-top`` build them. The stage applies the
+change's patches (``eco/NAME``) to a copy of the tree under
+``build/eco/NAME/src``, synthesizes the changed level from it, and carries
+the base's scan flops, their kinds and the chains onto the new netlist: a
+new flop takes the scan twin of its kind and joins the chain after the
+flop whose name it shares most, which stands beside it. The routed base
+then takes on the new netlist with every base cell held in place. Cells
+and wires that still serve stay, new cells are placed beside their logic
+and repaired where the change cost slack, and only the changed nets are
+routed again. Each new flop is clocked from the leaf of the nearest base
+register under the same clock gate, so the tree gains sinks and no cell.
+The rows are filled again, and the flow's report and GDS steps write the
+final views. The top is repaired further on sign-off's extraction, as its
+base was, in the functional mode, and hold is repaired in scan shift.
+
+The cells moved are counted against the placed cells that sign-off's
+placement check counts (standard cells, taps, SRAMs and, at the top, the
+slices, without fillers), and each change's sign-off configuration holds
+them to 1% as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - change 1, slice (run e01)
+     - change 2, top (run e02)
+   * - placed cells of the base
+     - 91,552
+     - TBD
+   * - cells added / removed / resized / moved
+     - 453 / 43 / 0 / 0
+     - 228 / 61 / 0 / 0
+   * - nets rerouted
+     - 681
+     - TBD
+   * - flops added, leaf and chain
+     - 3, leaves of ``u_datapath.u_accum_clock_gate``, chains 2 and 3
+     - 12, leaves of the ungated ``clk`` beside each arbiter, chain 35
+   * - equivalence with the changed RTL
+     - proved (40 s)
+     - proved (17 s)
+   * - sign-off
+     - see the README
+     - timing open: -57.9 ps on the reference extraction
+
+The round-robin change needs one step more. Its netlist changes the
+function of the select nets that the 2,048 switch multiplexers read, and
+the routed top, taking it as it was, rebuilt every multiplexer in the
+switch's crowded region (2,386 cells out, 2,183 in, 81,988 tracks of
+overflow). The change's rectify step first drives every net of the base
+whose function is an old select or grant from new logic in its old
+driver's place, found by truth tables over the arbiters' registers, so
+that the multiplexers stay where they are (run e02).
+
 Open items
 ----------
 

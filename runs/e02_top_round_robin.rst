@@ -1,0 +1,72 @@
+e02: late change 2 on the top, round-robin arbitration per slice
+=================================================================
+
+The change (``eco/top_round_robin``) replaces each slice arbiter's fixed
+priority by a round-robin pointer, held as a three-bit mask in new flops
+(``u_switch.g_slice[s].u_arbiter.pointer_mask[1:3]``, 12 in all). It
+starts from the signed-off top of run t60 and is timed on the changed
+slice's views (run e01). ``make eco-top`` builds it.
+
+Taking the netlist as it is
+---------------------------
+
+The routed top first took the new netlist directly. The select of each
+slice's switch multiplexers changes function, and the layout tool rebuilt
+every multiplexer behind it instead of the select alone:
+
+.. code-block:: text
+
+   ECO-0020 Of 83495 inputs of registers, blocks and output ports 1077 get another signal.
+            2123 gates of the new netlist come
+   eco stage: placed and routed, overflow 81988.0 edges 70627 violations 22806 setup -279.66
+   eco stage: 5610 cells added, 2386 removed
+
+Rectifying at the select and grant nets
+---------------------------------------
+
+``eco/top_round_robin/rectify.tcl`` finds, by truth tables over every state
+of an arbiter's thirteen registers, each net of the base whose function is
+an old select or grant of a stack or its inverse (37 nets), and on 4,096
+random states of all four arbiters each net that is a stack's grant from
+any slice (4 nets). It drives each from new round-robin logic in its old
+driver's place, removes the 56 cells that drove only them, and checks
+every such net against the new function. The new netlist then changes 41
+register inputs:
+
+.. code-block:: text
+
+   rectify: 41 nets driven from 165 new cells
+   rectify: every rectified net has its new function
+   ECO-0020 Of 83495 inputs ... 41 get another signal. 36 gates of the new netlist come
+   eco stage: 228 cells added, 61 removed, 0 resized, 0 moved of 116205 (0.000%)
+
+Timing
+------
+
+The stage repairs twice on sign-off's extraction in the functional mode
+and then hold in scan shift, with a hold margin just under zero (a margin
+of 6 ps padded 3,366 ends and cost the input ports 100 ps of setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - worst setup, reference extraction, SS
+     - cells added / removed
+   * - first logic (chain of two-input gates, beside the busy flop)
+     - -84.2 ps
+     - 304 / 57
+   * - matrix form, sizes held from repair
+     - -75.6 ps, 113 router violations in a round
+     - (stopped)
+   * - matrix form, each stack's logic at its select's old driver, grant from any slice rectified
+     - -57.9 ps
+     - 228 / 61
+
+The misses are the receive FIFOs' pop and count logic behind a stack's
+grant (``g_rx[3].u_rx.count[1]``, -57.9 ps). The arbiters stand in the
+switch region and are clocked at 679 ps, the receive registers at 534 ps,
+so these paths had 35 to 67 ps in the base and the round-robin pick adds
+one AO222 and its wire to them. The clock tree is frozen, so the skew
+stays. This change is not signed off; the item is listed in
+``signoff/pending``.

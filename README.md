@@ -21,28 +21,41 @@ store (eight SRAMs), the result assembly and the register port.
 
 ## Status
 
-Both levels are **signed off**. `make signoff`, run as one command on a
-clean checkout of commit 3b19566, rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS on the slice `wse_slice` (run s11, 28 groups) and on
-the top `wse` (run t60, 29 groups), and `make checks` passed after them
-(`runs/t60_top_signoff.rst`). The rebuilt layouts equal those of the
-working runs byte for byte: the slice's that of run s07 (signed off before
-in run s10), the top's that of run t60. The top's routed stage ends with
+The base revision is **signed off** at both levels. `make signoff`, run as
+one command on a clean checkout of commit 3b19566, rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS on the slice `wse_slice` (run s11, 28
+groups) and on the top `wse` (run t60, 29 groups), and `make checks` passed
+after them (`runs/t60_top_signoff.rst`). The rebuilt layouts equal those of
+the working runs byte for byte. The top's routed stage ends with
 corrections made on sign-off's own extraction, which the layout tool's
-extraction does not match, and moves the last gate of a late path beside
-its end where the path detoured to it (`runs/t52_top_reference_view.rst`).
-Its worst setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port
-skew is 34.9 ps of the 37 allowed. The RTL is frozen (see below).
+extraction does not match (`runs/t52_top_reference_view.rst`). Its worst
+setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port skew is 34.9
+ps of the 37 allowed. The RTL is frozen (see below).
+
+Two late changes are built as stages on the routed base (see below and
+`doc/physical_plan.rst`, section Late changes). Change 1 (the slice's FP32
+accumulation rounds to nearest, ties to even) passes its own sign-off
+configuration `signoff/wse_slice_rne.toml` (run e01). Change 2 (round-robin
+arbitration per slice at the top) is built on the changed slice's views
+and proved equal to its RTL, but misses setup by 57.9 ps on the receive
+logic behind a stack's grant (run e02), so it is **not signed off**, and
+release 1.0 is not declared.
+
+A trial of the activation store in two halves, each beside its own SRAMs,
+took the top's global route overflow from 6,170 to 717 tracks at the same
+band height (run t61). Its RTL change is kept as a patch in `runs/`, and
+the top stays on the signed-off base until the change routes clean.
 
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
 protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
 abstract used at the top, equivalence of the layout netlists, the whole
-sign-off of both levels, `make signoff`, and the floorplan, reset, scan and
-route checks. Open: the item in `signoff/pending` (global route overflow
-before detailed routing at the top, which detailed routing clears), and the
-two late changes.
+sign-off of both levels, `make signoff`, the floorplan, reset, scan and
+route checks, the slice's outline as a locked goal, and late change 1.
+Open: the items in `signoff/pending` (global route overflow at the top,
+late change 2's setup), the release, and `make signoff` over both
+revisions.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
@@ -69,6 +82,10 @@ two late changes.
 | DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s11, t60 |
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
+| late change 1, slice routed setup / hold, sign-off | no violation | +12.3 / +8.5 ps | run e01 |
+| late change 2, top setup on sign-off's extraction, SS | no violation | -57.9 ps at `g_rx[3].u_rx.count[1]` (open) | run e02 |
+| cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e02 |
+| top global route overflow with the store in halves | none | 717 tracks (trial, RTL not taken in) | run t61 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
 
 A run's figures come from the scripts at the commit that added its row to
@@ -109,6 +126,24 @@ limits at freeze are:
 | `wse_slice` | 168.912 um | 267.84 um | 45,242 um2 |
 | `wse` | 723.648 um | 420.39 um | 304,214 um2 |
 
+## Late changes
+
+Each change is a folder of patches in `eco/` (RTL, specification, bench),
+applied by `make` to a copy of the tree, so that `rtl/` stays the base
+that `make` rebuilds. Its stage starts from the level's routed base,
+changes it into the newly synthesized netlist with the clock tree, pins
+and outline frozen, and writes the level's final views under
+`build/eco/NAME/final`. The cells moved are counted against sign-off's
+placed cells (standard cells, taps, SRAMs and slices, without fillers).
+
+| change | level | added | removed | resized | moved | nets rerouted | flops added (leaf, chain) | equivalence | sign-off |
+|---|---|---|---|---|---|---|---|---|---|
+| 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 681 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved | PASS except the groups listed in run e01 |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 228 | 61 | 0 | 0 | TBD | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -57.9 ps |
+
+Figures of change 1 come from its sign-off configuration's frozen check
+(run e01), those of change 2 from the stage's own count (run e02).
+
 ## Using the repository
 
 The project needs the installed tools of the `chip` machine: the sign-off
@@ -122,6 +157,8 @@ and OpenROAD. `tools/` holds everything that names those four tools.
 | `make flow` | synthesis and layout of the slice and then the top (`make flow-slice`, `make flow-top`) |
 | `make model` | the Murphi models of the slot and credit protocol (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks (`make checks`: flat timing, scan shift, reset, SLVT and floorplan) |
+| `make eco-slice`, `make eco-top` | the late changes on the routed base of each level; `make checks-eco` runs the project's checks on them |
+| `make handoff` | GDS, LEF, the slice's Liberty per corner, netlists, SPEF per corner and a stand-alone SDC per mode of each revision, under `build/handoff/` |
 
 Build outputs go to `build/`, which can be a link to a cache folder.
 
