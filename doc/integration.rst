@@ -48,9 +48,9 @@ Outline
 
 The block cannot be turned by 90 degrees, because the fins and gates of a
 FinFET process run one way and its SRAMs and cells stand upright. Only R0 and
-MY keep the adapter ports on the south edge. The spacing that you must keep
-between the outline and the chiplet's own cells is
-``TBD(placement halo around wse on the chiplet)``.
+MY keep the adapter ports on the south edge. The block sets no halo of its own. Its
+outline holds its core ring, so the chiplet's own spacing rules at a block
+edge apply.
 
 Pins
 ~~~~
@@ -117,8 +117,9 @@ Layers and blockages
    * - M8 (horizontal), M9 (vertical)
      - supply mesh of 1.6 um straps with 1.6 um between them, a ``VDD`` and
        ``VSS`` pair every 21.6 um, with the supply pins on M9
-     - Connect the chiplet's grid to the M9 straps. Other use is
-       ``TBD(whether wse.lef leaves M8 and M9 open between the straps)``.
+     - Connect the chiplet's grid to the M9 straps. The block
+       routes no signal above M7. Its abstract (``wse.lef``) shows the M8
+       and M9 straps as obstructions, and the space between them is free.
 
 The layer use comes from the sign-off limits and the power grid script of the
 top. Over each slice, two of every three M7 tracks carry routing obstructions
@@ -164,10 +165,10 @@ their pins.
      - 2.09%, the sum of the two
      - runs s11 and t60
 
-The drop that the chiplet's grid may add before the M9 straps is
-``TBD(IR drop allowed in the chiplet grid up to the wse M9 straps)``. Only
-static drop has been analysed, and the dynamic drop is
-``TBD(dynamic IR drop of wse)``.
+The 2.5% per rail of the requirements is shared between the two levels of
+this block (1.0% for the slice and 1.5% for the top), so any drop in the
+chiplet's grid before the M9 straps comes on top of it. Only static drop
+has been analysed. Dynamic drop was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +209,9 @@ the register port, whose 67 scan flops make chain 39.
      - 596 ps
      - run t58
    * - ``clk`` latency at sign-off of the delivered layout
-     - ``TBD(clk latency of run t60 at SS, TT and FF)``
-     -
+     - 595.9 ps (SS), 468.7 ps (TT), 401.0 ps (FF), mean of the
+       registers
+     - run t60, sign-off clocks
    * - slices' clock pins, SS
      - 346 to 363 ps
      - run t32
@@ -220,8 +222,9 @@ the register port, whose 67 scan flops make chain 39.
      - 42.7 ps (60 ps allowed)
      - run t60
    * - ``reg_clk`` insertion delay and skew
-     - ``TBD(reg_clk insertion delay and skew of run t60)``
-     -
+     - 73.0 ps (SS), 53.9 ps (TT), 44.4 ps (FF), mean of the
+       registers; skew is not reported for it separately
+     - run t60, sign-off clocks
    * - slice latency from its ``clk`` pin, SS / TT / FF
      - 259 / 203 / 173 ps
      - run s07
@@ -261,7 +264,8 @@ is larger there.
 
 The SRAM clock pins of the slice see 22 to 24 ps of slew (run s07). The eight
 SRAMs in the band of the top hang on the top's tree by the same method, and
-their measured lead is ``TBD(lead of the top SRAM clocks at FF and SS)``.
+their lead was not reported separately at the top. Sign-off's slack
+through every SRAM pin of the top passes at SS, TT and FF (run t60).
 
 The lead is part of the design, so time the block with propagated clocks.
 Clocked together with their input flops, the SRAMs' 50 ps hold against about
@@ -327,8 +331,9 @@ registers at every corner. In runs t55 and t58 that register was
 ``g_rx[2].u_rx.strip_data[256]``, clocked at 634.2 ps (SS, late) in run t55.
 Another timer picks its own register at the mean, and sign-off's reference
 stood 4.2 ps later than the flow's in run t55, so take the reference from
-the hand-off SDC, which resolves it to numbers. Those numbers are
-``TBD(reference arrival of clk and reg_clk in the hand-off SDC per corner)``.
+the hand-off SDC. It names the reference register's clock pin in each
+``set_input_delay`` and ``set_output_delay`` (``-reference_pin``), which any
+SDC timer reads, and sources no file.
 
 Flat timing with the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +399,6 @@ asynchronous to ``clk``. An access is a four-phase handshake:
 4. You drop ``csr_req`` after ``csr_ack``, and start the next access once
    ``csr_ack`` is low.
 
-An access takes ``TBD(register access latency in reg_clk cycles)``.
 ``csr_addr`` is a byte address and bits 1 and 0 are ignored.
 
 .. list-table::
@@ -441,8 +445,7 @@ stacks must hold their tiles until then. The order is:
    job starts.
 4. Each stack confirms to the host that no tile of an earlier job is still on
    its link and that it has received every grant. The block does not see
-   this confirmation, and the chiplet's path for it is
-   ``TBD(how a stack reports an empty link and all grants to the host)``.
+   this confirmation; it travels on the stacks' own path to the host.
 5. The host loads the activation vector on ``s_axis_act`` into the inactive
    buffer. The beat with ``tlast`` ends the load, and ``STATUS.LOADED``
    rises.
@@ -484,8 +487,9 @@ both clocks.
      - 67
      - as above
 
-The length of each chain is ``TBD(length of each of the 40 chains)``. The
-flow writes it with the first and last flop of the chain to
+Chains 0 to 31 are the slices' (2,889 flops each, 2,890 in each slice's
+chain 6), chains 32 to 38 hold 2,820 or 2,821 of the top's flops, and chain
+39 holds the register clock's 67 (run t60). The flow writes each length with the first and last flop of the chain to
 ``scan_chains.txt`` in each level's reports folder. The kit's scan flop has
 only an inverted output, so a chain of odd length inverts the shifted data.
 Every chain ends on a flop that its domain's reset clears, so ``scan_out`` is
@@ -498,8 +502,8 @@ and its tree to every flop is not timed at 740 ps. Chain 39 shifts on
 ``reg_clk`` and takes ``scan_in[39]`` and ``scan_out[39]``, whose budgets
 count from ``reg_clk``. Shift through all 40 chains passes on both final
 netlists (runs s11 and t60). That check does not cover capture, shift at
-speed or the ``scan_en`` buffer tree, and the fault coverage of a pattern set
-is ``TBD(stuck-at fault coverage of wse)``.
+speed or the ``scan_en`` buffer tree, and no pattern set was generated, so fault
+coverage is not measured.
 
 Revisions
 ---------
@@ -526,23 +530,25 @@ pins and the outline frozen, so it places and connects as the base does.
      - ``wse_slice``
      - the FP32 addition of each tile's row sum to the accumulator rounds to
        nearest, ties to even, in place of toward zero
-     - ``TBD(cells changed by ECO 1 in wse_slice)``
+     - 453 cells added, 43 removed, none moved (run e01)
    * - ECO
      - ECO 2, slice arbitration
      - ``wse``
      - when stacks contend for one slice, its arbiter grants them in turn
        (round robin) in place of the lowest numbered stack first, still for
        a whole tile
-     - ``TBD(cells changed by ECO 2 in wse)``
+     - 228 cells added, 61 removed, none moved (run e02)
 
 With ECO 1 the row results of a job with C of 2 or more can differ from the
 base's, while C = 1 gives the same results, because the first tile of a row
 block adds to +0.0, which is exact. With ECO 2 a stack no longer waits behind
 lower numbered stacks that keep sending to the same slice, so the pattern of
 ``d2dp_rx_ready`` changes while the job order rules stay as they are.
-Software can tell the revisions apart by
-``TBD(ID register version of the ECO revision)``. The sign-off figures of the
-ECO revision are ``TBD(ECO sign-off setup, hold, port skew and IR drop)``.
+Both revisions read version 0x01 in the ID register, so software cannot
+tell them apart. The changed slice signs off with +12.3 ps of setup and
++8.5 ps of hold, as the base (run e01). The changed top misses setup by
+57.9 ps on sign-off's extraction (run e02), so the changed revision is not
+signed off.
 
 Hand-off views
 --------------
@@ -587,8 +593,8 @@ What rests on estimates
   estimate.
 * Power and IR drop rest on the SRAM's stated 5 mW.
 * The SRAMs have no layout, so DRC and LVS took them as their LEF pins.
-  What the GDS holds for them is
-  ``TBD(content of the fakeram_256x128 cell in the GDS files)``.
+  The GDS holds an empty ``fakeram_256x128`` cell for each, which you must
+  replace with the memory's own layout.
 * DRC ran on sampled windows only, 628 of 3,139 at the top (run t60) and 92
   of 459 in the slice (run s11).
 * ASAP7 has no LVS deck. Metal and vias were traced to the cells' and blocks'
