@@ -547,7 +547,7 @@ lower numbered stacks that keep sending to the same slice, so the pattern of
 Both revisions read version 0x01 in the ID register, so software cannot
 tell them apart. The changed slice signs off with +12.3 ps of setup and
 +8.5 ps of hold, as the base (run e01). The changed top misses setup by
-57.9 ps on sign-off's extraction (run e02), so the changed revision is not
+57.0 ps at sign-off (run e02), so the changed revision is not
 signed off.
 
 Hand-off views

@@ -707,15 +707,15 @@ them to 1% as a goal.
    * - figure
      - change 1, slice (run e01)
      - change 2, top (run e02)
-   * - placed cells of the base
+   * - placed cells (sign-off's count)
      - 91,552
-     - TBD
+     - 95,595
    * - cells added / removed / resized / moved
      - 453 / 43 / 0 / 0
      - 228 / 61 / 0 / 0
    * - nets rerouted
      - 681
-     - TBD
+     - 855
    * - flops added, leaf and chain
      - 3, leaves of ``u_datapath.u_accum_clock_gate``, chains 2 and 3
      - 12, leaves of the ungated ``clk`` beside each arbiter, chain 35
@@ -724,7 +724,7 @@ them to 1% as a goal.
      - proved (17 s)
    * - sign-off
      - see the README
-     - timing open: -57.9 ps on the reference extraction
+     - setup open: -57.0 ps at SS (78 ends), hold +4.8 ps
 
 The round-robin change needs one step more. Its netlist changes the
 function of the select nets that the 2,048 switch multiplexers read, and

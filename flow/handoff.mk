@@ -3,7 +3,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS := base eco
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SLOW_LIBS := $(filter-out %250407%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
+HANDOFF_SLOW_LIBS := $(filter-out %250407% %_SRAM_%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # Final views of each level in each revision

@@ -63,6 +63,23 @@ of 6 ps padded 3,366 ends and cost the input ports 100 ps of setup).
      - -57.9 ps
      - 228 / 61
 
+Sign-off of the changed top (``signoff/wse_round_robin.toml``, groups
+lock, placement, equiv, frozen, slack and goals):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.057019 ns (at least 0), u_switch.g_slice[3].u_arbiter.request[1]$_DFF_P_/QN
+              to g_rx[3].u_rx.count[1]$_DFF_P_/D; 78 of 43225 endpoints miss, by 1.352 ns in all
+   figures: cells_added=228 cells_removed=61 cells_resized=0 cells_moved=0 nets_rerouted=855
+            placed_cells=95595 hold_slack_ns=0.004836 eco_moved_pct=0
+
+The frozen check then failed only on the twelve pointer flops added to
+the tree's leaves, which the configuration now lists under its exceptions.
+The bench, coverage, mutants, gate-level, layout and deck groups were not
+run on this layout.
+
 The misses are the receive FIFOs' pop and count logic behind a stack's
 grant (``g_rx[3].u_rx.count[1]``, -57.9 ps). The arbiters stand in the
 switch region and are clocked at 679 ps, the receive registers at 534 ps,

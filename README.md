@@ -37,8 +37,8 @@ Two late changes are built as stages on the routed base (see below and
 accumulation rounds to nearest, ties to even) passes its own sign-off
 configuration `signoff/wse_slice_rne.toml` (run e01). Change 2 (round-robin
 arbitration per slice at the top) is built on the changed slice's views
-and proved equal to its RTL, but misses setup by 57.9 ps on the receive
-logic behind a stack's grant (run e02), so it is **not signed off**, and
+and proved equal to its RTL, but misses setup by 57.0 ps at sign-off on
+the receive logic behind a stack's grant (run e02), so it is **not signed off**, and
 release 1.0 is not declared.
 
 A trial of the activation store in two halves, each beside its own SRAMs,
@@ -83,7 +83,7 @@ revisions.
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
 | late change 1, slice routed setup / hold, sign-off | no violation | +12.3 / +8.5 ps | run e01 |
-| late change 2, top setup on sign-off's extraction, SS | no violation | -57.9 ps at `g_rx[3].u_rx.count[1]` (open) | run e02 |
+| late change 2, top setup / hold, sign-off | no violation | setup -57.0 ps at `g_rx[3].u_rx.count[1]` (SS, func; 78 ends, open), hold +4.8 ps | run e02, sign-off slack |
 | cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e02 |
 | top global route overflow with the store in halves | none | 717 tracks (trial, RTL not taken in) | run t61 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
@@ -139,10 +139,10 @@ placed cells (standard cells, taps, SRAMs and slices, without fillers).
 | change | level | added | removed | resized | moved | nets rerouted | flops added (leaf, chain) | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|---|
 | 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 681 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved | PASS except the groups listed in run e01 |
-| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 228 | 61 | 0 | 0 | TBD | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -57.9 ps |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 228 | 61 | 0 | 0 of 95,595 | 855 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -57.0 ps |
 
-Figures of change 1 come from its sign-off configuration's frozen check
-(run e01), those of change 2 from the stage's own count (run e02).
+The figures come from each change's sign-off configuration (frozen check),
+runs e01 and e02.
 
 ## Using the repository
 
