@@ -740,7 +740,12 @@ Open items
 
 Global route before detailed routing still leaves 6,170 tracks of
 overflow at the top, all within the router's reserve, which detailed
-routing then fills without a violation. Flat timing between registers
+routing then fills without a violation. Run t61 built the activation store as two
+halves, each beside its own four SRAMs with its words of both buffers, so
+that the store's read and write data no longer cross the band (320 and 413
+wires at the switch's sides against 879 and 945). At the same band and
+without regions for the halves, global route left 717 tracks and -87.0 ps;
+the RTL change is kept in ``runs/`` until a layout on it routes clean. Flat timing between registers
 across the levels met at SS (+7.6 ps) and FF (hold +7.7 ps) on run t58.
 Every slack through an SRAM rests on its typical-only view derated by 10%.
 
