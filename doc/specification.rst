@@ -338,8 +338,8 @@ Clocks and resets
 runs only the register side of ``wse_regs``. Both resets are active low and
 asynchronous at the pins, and each enters a two-flop synchronizer in its own
 domain. Every flop behind it resets synchronously. Only control state is
-reset. Every clock gate's enable is ORed with its domain's synchronized reset,
-so that gated flops see edges during reset.
+reset. Clock gates are open during reset, so that gated flops see edges (see
+Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,140 @@ cycles before a core reset can still be acknowledged in the first ``reg_clk``
 cycles of the reset, because the acknowledge level is already in the
 register side's synchronizer. An access in flight when ``reg_rst_n`` alone is
 asserted may or may not have taken effect.
+
+Clock gating
+------------
+
+Registers that take a new value only now and then are clocked through a clock
+gate, the kit's ICG cell in ``wse_clock_gate``. The cell latches its enable
+while ``clk`` is low, and a gate is open at a rising edge of ``clk`` when the
+latched enable is high. Every gate is in the ``clk`` domain. Each gate is
+open:
+
+- in every cycle of its unit's reset (the unit's copy of the synchronized
+  ``rst_n``), because some gated flops are cleared by a synchronous reset:
+  the accumulation pipeline's valid bits, the receive FIFO's first flags and
+  the result port's sidebands;
+- while ``scan_en`` is high;
+- otherwise exactly in the cycles that the tables below give for it, so that
+  its registers take every value they must take and no other.
+
+A gate is off in every other cycle. An idle slice, with no tile arriving, no
+row in flight, a full activation FIFO and shadow register and no result to
+send, therefore has every gate off, and so has a top with no beat on any
+stack, no activation load, no result at its port and every slice's
+activation FIFO full. The activation stream
+keeps a slice's FIFO and shadow register full from the job start on, so
+those gates are off again once the slice has stopped taking beats.
+
+A gate that is open in a cycle passes the rising edge that ends it, at which
+its registers load.
+
+.. list-table:: Clock gates of the slice
+   :header-rows: 1
+
+   * - gate
+     - number
+     - registers behind it
+     - open in a cycle in which
+   * - ROB write data
+     - 4, one per column
+     - SRAM write data
+     - a beat of a held tile is written to the ROB (beats 2 to 35)
+   * - ROB read output
+     - 2, one per bank group
+     - read data of the group's four SRAMs
+     - a row or scale word read of that group leaves its SRAMs, two cycles
+       after the read issues
+   * - next scales
+     - 2, one per bank group
+     - the scale word of the tile at the head
+     - that scale word arrives, three cycles after its read issues
+   * - current scales
+     - 1
+     - scales of the tile being read, one row's shifted out per read
+     - the cycle after a row read issues
+   * - multiply stage
+     - 4, one per column
+     - the row's elements at the lanes
+     - a row reaches the multiply stage
+   * - activation FIFO entry
+     - 8
+     - one 64-bit activation beat
+     - a beat is written into that entry; never for a beat that arrives
+       during an abort or in a flush (a job start or the end of an abort),
+       which is dropped
+   * - shadow register
+     - 4, one per quarter
+     - the 2,048-bit shadow register
+     - a beat shifts in from the FIFO: the FIFO holds a beat, the shadow is
+       not full or is being copied, and no flush takes place
+   * - held register
+     - 4, one per quarter
+     - the activations that feed the lanes
+     - row 0 of a tile reaches the multiply stage (the copy)
+   * - block reduction
+     - 4, one per column
+     - the column's block sum pipeline
+     - a row entered the datapath in this cycle or in one of the 4 before it
+   * - accumulation
+     - 1
+     - row sum, conversion and FP32 accumulation
+     - a row entered the datapath in this cycle or in one of the 13 before it,
+       or 14 cycles before as a row of a row block's last tile, whose result
+       then leaves
+   * - result entry
+     - 64, 32 for each of two row blocks
+     - one FP32 row result
+     - that row's result for that buffer is written
+   * - result output
+     - 1
+     - ``res_data`` and ``res_row_block``
+     - the cycle before a result beat goes out with ``res_valid``
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - gate
+     - number
+     - registers behind it
+     - open in a cycle in which
+   * - receive strip
+     - 1 per stack
+     - beat and first flag at the stack's port
+     - the block takes a beat (``d2dp_rx_valid`` and ``d2dp_rx_ready`` high)
+   * - receive FIFO entry
+     - 4 per stack
+     - one beat and its first flag
+     - the beat taken in the cycle before is written into that entry
+   * - activation load
+     - 2, one per buffer
+     - write data of the buffer's SRAMs
+     - an ``s_axis_act`` beat is written into that buffer, which is the
+       inactive one; never for a beat after the 512th, nor in the cycle of
+       an abort
+   * - activation read
+     - 8, one per SRAM
+     - the SRAM's read data
+     - a read of that SRAM of the active buffer leaves it
+   * - stream word
+     - 4 per slice
+     - one 128-bit word of the slice's stream
+     - a word read for that slice lands in that entry, outside the quiet
+       cycles after a start or an abort
+   * - stream high half
+     - 1 per slice
+     - the high half of the word going out
+     - the low half of a word goes to the slice
+   * - result lane
+     - 8 per slice, four for each of two lines
+     - one 64-bit result beat
+     - that beat of that line arrives from the slice
+   * - result output
+     - 1
+     - ``m_axis_res_tdata``, ``tlast``, ``tid`` and ``tuser``
+     - a line is loaded into the output register (the output is empty or
+       ``m_axis_res_tready`` is high, and a line is waiting)
 
 Test
 ----
