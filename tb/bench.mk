@@ -15,7 +15,7 @@ BENCH_SOURCES := model/wse_model_pkg.sv tb/wse_tb_pkg.sv tb/wse_tb_scoreboard_pk
 BENCH_LIST := $(BENCH_BUILD)/files.f
 BENCH_BINARY := $(BENCH_BUILD)/verilator/wse_tb
 
-.PHONY: bench bench-build bench-sim bench-vectors FORCE
+.PHONY: bench bench-build bench-sim bench-slice bench-vectors FORCE
 
 # List the models, the RTL with packages first, then the bench
 $(BENCH_LIST): FORCE
@@ -52,6 +52,24 @@ bench: bench-build
 	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
+
+# Slice bench at the slice's own pins: a tile cut short by the next beat 0,
+# which the top never sends
+SLICE_BENCH_BUILD ?= $(BENCH_BUILD)/slice
+SLICE_BENCH_SOURCES := model/wse_model_pkg.sv tb/wse_tb_pkg.sv tb/wse_slice_tb.sv
+
+bench-slice:
+	mkdir -p $(SLICE_BENCH_BUILD)
+	(ls tb/models/*.sv rtl/common/*.sv rtl/slice/*.sv; echo $(SLICE_BENCH_SOURCES) | tr ' ' '\n') \
+	  > $(SLICE_BENCH_BUILD)/files.f
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module wse_slice_tb -Itb -f $(SLICE_BENCH_BUILD)/files.f \
+	  --Mdir $(SLICE_BENCH_BUILD)/verilator -o wse_slice_tb > $(SLICE_BENCH_BUILD)/verilator.log 2>&1 \
+	  || (grep -m 20 -E '%Error' $(SLICE_BENCH_BUILD)/verilator.log; exit 1)
+	@$(SLICE_BENCH_BUILD)/verilator/wse_slice_tb +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	  > $(SLICE_BENCH_BUILD)/run.log 2>&1; \
+	grep -v '^- ' $(SLICE_BENCH_BUILD)/run.log | tail -3; \
+	test "$$(grep -v '^- ' $(SLICE_BENCH_BUILD)/run.log | tail -1)" = "BENCH PASS"
 
 # Run every run in the team's simulator
 bench-sim: $(BENCH_LIST)
