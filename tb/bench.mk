@@ -27,11 +27,13 @@ $(BENCH_LIST): FORCE
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-# Build the bench as sign-off does, with Verilator
+# Build the bench as sign-off does, with Verilator, and with the clock gate
+# checks that reach into the RTL (WSE_TB_RTL), which no netlist has
 bench-build: $(BENCH_LIST)
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module wse_tb -Itb -f $(BENCH_LIST) \
+	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module wse_tb -Itb -DWSE_TB_RTL -f $(BENCH_LIST) \
 	  --Mdir $(BENCH_BUILD)/verilator -o wse_tb > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || (grep -m 20 -E '%Error' $(BENCH_BUILD)/verilator.log; exit 1)
 

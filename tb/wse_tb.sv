@@ -201,6 +201,13 @@ module wse_tb;
     end
   end
 
+  // Clock gates, judged only where the bench is built on the RTL
+`ifdef WSE_TB_RTL
+  wse_tb_gates u_gates (.clk(clk));
+`else
+  initial $display("clock gates: not checked, since this build does not define WSE_TB_RTL");
+`endif
+
   // Register access
   int lanes = 128;
 
@@ -646,3 +653,7 @@ module wse_tb;
   end
 
 endmodule
+
+`ifdef WSE_TB_RTL
+`include "wse_tb_gates.svh"
+`endif
