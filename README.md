@@ -99,7 +99,19 @@ both modes (its SPEF files come from sign-off's extractor, run on each
 level's final DEF), the scan shift and four-state reset of both final
 netlists, the SLVT share and the floorplan checks. That run's bench caught
 26 of 30 and 19 of 20 of the top's mutants; the bench has since caught 28
-and 19 (the mutants row above). Flat timing judges paths between
+and 19 (the mutants row above). Of the mutants that still survive sign-off's draw,
+five only change clock gating (top 11, 21 and 99, slice 8 and 92). The
+specification now says when each clock gate must be open and when off
+(section Clock gating), and `make bench` checks every gate against it on
+the RTL and catches all five, each shown by applying the mutant by hand.
+Sign-off's own draw cannot count them, because its design check refuses a
+bench that reaches inside the design, so those checks stand behind a
+define that only `make bench` sets. Slice mutant 9 is caught by the
+slice's own bench (`tb/wse_slice_tb.sv`, run by sign-off as an extra
+bench), which cuts a tile short with the next beat 0 in every slot; the
+top's ports never do that. Slice mutant 98 cannot be shown: a flush resets
+the activation FIFO's pointers, so the beat pushed during it is always
+overwritten before any read. Flat timing judges paths between
 registers. With the ports included it reads -0.7 ps of hold at FF on four
 inputs of the activation store (`s_axis_act_tdata[21]` to
 `u_act_store.g_write[1].data[21]`), where sign-off reads +4.9 ps on the
