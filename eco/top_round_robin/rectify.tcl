@@ -269,8 +269,17 @@ for {set stack 0} {$stack < 4} {incr stack} {
   foreach net [dict get $any_roots $stack 0] {
     redrive $net OR4x2_ASAP7_75t_SL $inputs "stack $stack grant from any slice"
   }
+  # The kit's NOR4 is a weak cell (115 ps into 18 fF on a first layout),
+  # so the inverse takes an OR4 and an inverter
   foreach net [dict get $any_roots $stack 1] {
-    redrive $net NOR4xp75_ASAP7_75t_SL $inputs "stack $stack grant from any slice inverted"
+    set beside ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set beside [$iterm getInst]
+      }
+    }
+    set any [add_gate OR4x2_ASAP7_75t_SL $inputs $beside]
+    redrive $net INVx3_ASAP7_75t_SL [dict create A $any] "stack $stack grant from any slice inverted"
   }
 }
 puts "rectify: $rectified nets driven from $gates new cells"
