@@ -537,7 +537,7 @@ pins and the outline frozen, so it places and connects as the base does.
      - when stacks contend for one slice, its arbiter grants them in turn
        (round robin) in place of the lowest numbered stack first, still for
        a whole tile
-     - 228 cells added, 61 removed, none moved (run e02)
+     - 230 cells added, 61 removed, none moved (run e02)
 
 With ECO 1 the row results of a job with C of 2 or more can differ from the
 base's, while C = 1 gives the same results, because the first tile of a row
@@ -547,7 +547,7 @@ lower numbered stacks that keep sending to the same slice, so the pattern of
 Both revisions read version 0x01 in the ID register, so software cannot
 tell them apart. The changed slice signs off with +12.3 ps of setup and
 +8.5 ps of hold, as the base (run e01). The changed top misses setup by
-57.0 ps at sign-off (run e02), so the changed revision is not
+26.1 ps at sign-off (run e02), so the changed revision is not
 signed off.
 
 Hand-off views

@@ -709,13 +709,13 @@ them to 1% as a goal.
      - change 2, top (run e02)
    * - placed cells (sign-off's count)
      - 91,552
-     - 95,595
+     - 95,597
    * - cells added / removed / resized / moved
      - 453 / 43 / 0 / 0
-     - 228 / 61 / 0 / 0
+     - 230 / 61 / 0 / 0
    * - nets rerouted
      - 681
-     - 855
+     - 2,258
    * - flops added, leaf and chain
      - 3, leaves of ``u_datapath.u_accum_clock_gate``, chains 2 and 3
      - 12, leaves of the ungated ``clk`` beside each arbiter, chain 35
@@ -724,7 +724,7 @@ them to 1% as a goal.
      - proved (17 s)
    * - sign-off
      - see the README
-     - setup open: -57.0 ps at SS (78 ends), hold +4.8 ps
+     - setup open: -26.1 ps at SS (15 ends), hold +4.5 ps
 
 The round-robin change needs one step more. Its netlist changes the
 function of the select nets that the 2,048 switch multiplexers read, and

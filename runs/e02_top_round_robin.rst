@@ -62,9 +62,16 @@ of 6 ps padded 3,366 ends and cost the input ports 100 ps of setup).
    * - matrix form, each stack's logic at its select's old driver, grant from any slice rectified
      - -57.9 ps
      - 228 / 61
+   * - the inverted grant from any slice through OR4 and an inverter in place of the kit's NOR4 (115 ps)
+     - -26.2 ps
+     - 230 / 61
+   * - the same with one more functional repair round after the shift round
+     - -37.3 ps (not kept)
+     - 230 / 61
 
 Sign-off of the changed top (``signoff/wse_round_robin.toml``, groups
-lock, placement, equiv, frozen, slack and goals):
+lock, placement, equiv, frozen, slack and goals), first on the -57.9 ps
+layout:
 
 .. code-block:: text
 
@@ -76,11 +83,25 @@ lock, placement, equiv, frozen, slack and goals):
             placed_cells=95595 hold_slack_ns=0.004836 eco_moved_pct=0
 
 The frozen check then failed only on the twelve pointer flops added to
-the tree's leaves, which the configuration now lists under its exceptions.
+the tree's leaves, which the configuration now lists under its exceptions. On the kept layout (-26.2 ps in the stage):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.026098 ns (at least 0), u_switch.in_data[357]$_DFF_P_/QN
+              to u_slice0/in_data[357]; 15 of 43225 endpoints miss, by 0.0874 ns in all
+   figures: cells_added=230 cells_removed=61 cells_resized=0 cells_moved=0 nets_rerouted=2258
+            placed_cells=95597 setup_slack_ns=-0.026098 hold_slack_ns=0.004494 eco_moved_pct=0
+
+The worst end is now a switch output's long wire to a slice pin, which
+the incremental routing lengthened (a buffer on it went from 91.3 to
+127.6 ps); the TT and FF corners meet setup by 86.4 and 127.7 ps.
 The bench, coverage, mutants, gate-level, layout and deck groups were not
 run on this layout.
 
-The misses are the receive FIFOs' pop and count logic behind a stack's
+On the -57.9 ps layout the misses were the receive FIFOs' pop and count logic behind a stack's
 grant (``g_rx[3].u_rx.count[1]``, -57.9 ps). The arbiters stand in the
 switch region and are clocked at 679 ps, the receive registers at 534 ps,
 so these paths had 35 to 67 ps in the base and the round-robin pick adds

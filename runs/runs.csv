@@ -90,5 +90,5 @@ t60,wse,routed,reference,7.40,0,6.38,6170,0,207532,,t52_top_reference_view.rst
 s11,wse_slice,sign-off,sign-off,12.3,0,8.5,,0,,,t60_top_signoff.rst
 t60,wse,sign-off,sign-off,3.3,0,4.9,,0,,,t60_top_signoff.rst
 e01,wse_slice,eco,sign-off,12.3,0,8.5,,0,,,e01_slice_rne.rst
-e02,wse,eco,reference,-57.9,-1370.7,6.3,0,0,,,e02_top_round_robin.rst
+e02,wse,eco,sign-off,-26.1,-87.4,4.5,0,0,,,e02_top_round_robin.rst
 t61,wse,global route,estimate,-87.0,-12526,,717,,,42776,t61_act_store_halves.rst

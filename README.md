@@ -37,8 +37,9 @@ Two late changes are built as stages on the routed base (see below and
 accumulation rounds to nearest, ties to even) passes its own sign-off
 configuration `signoff/wse_slice_rne.toml` (run e01). Change 2 (round-robin
 arbitration per slice at the top) is built on the changed slice's views
-and proved equal to its RTL, but misses setup by 57.0 ps at sign-off on
-the receive logic behind a stack's grant (run e02), so it is **not signed off**, and
+and proved equal to its RTL, but misses setup by 26.1 ps at sign-off on
+15 ends, switch outputs whose long wires to the slices the incremental
+routing lengthened (run e02), so it is **not signed off**, and
 release 1.0 is not declared.
 
 A trial of the activation store in two halves, each beside its own SRAMs,
@@ -83,7 +84,7 @@ revisions.
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
 | late change 1, slice routed setup / hold, sign-off | no violation | +12.3 / +8.5 ps | run e01 |
-| late change 2, top setup / hold, sign-off | no violation | setup -57.0 ps at `g_rx[3].u_rx.count[1]` (SS, func; 78 ends, open), hold +4.8 ps | run e02, sign-off slack |
+| late change 2, top setup / hold, sign-off | no violation | setup -26.1 ps at `u_slice0/in_data[357]` (SS, func; 15 ends, open), hold +4.5 ps | run e02, sign-off slack |
 | cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e02 |
 | top global route overflow with the store in halves | none | 717 tracks (trial, RTL not taken in) | run t61 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
@@ -151,10 +152,21 @@ placed cells (standard cells, taps, SRAMs and slices, without fillers).
 | change | level | added | removed | resized | moved | nets rerouted | flops added (leaf, chain) | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|---|
 | 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 681 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved | PASS except the groups listed in run e01 |
-| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 228 | 61 | 0 | 0 of 95,595 | 855 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -57.0 ps |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 230 | 61 | 0 | 0 of 95,597 | 2,258 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -26.1 ps |
 
 The figures come from each change's sign-off configuration (frozen check),
-runs e01 and e02.
+runs e01 and e02. Change 1's bench adds exact ties with even and odd significands,
+a carry into the exponent, rounding up to and past the largest finite
+value and the flush boundary to the numerics run, and checks every row
+against the model's nearest-even setting; on the base RTL 10 of the 12
+runs fail. Change 2's bench has all four ports contend for one slice in
+the `ooo` run and checks that each wins in turn, none waiting behind more
+than three tiles of others, also after an abort; `make eco-bench
+ECO=top_round_robin` passes 12 of 12 with 9.000 cycles per tile and 32
+per slice tile, and the base RTL fails it. The message model with a
+round-robin pointer per slice passes in 3,994,490 states, and its new
+known-bad rule (fixed priority) fails the wait check (`doc/protocol_models.rst`
+in the changed tree).
 
 ## Using the repository
 
