@@ -155,7 +155,9 @@ placed cells (standard cells, taps, SRAMs and slices, without fillers).
 | 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 230 | 61 | 0 | 0 of 95,597 | 2,258 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -26.1 ps |
 
 The figures come from each change's sign-off configuration (frozen check),
-runs e01 and e02. Change 1's bench adds exact ties with even and odd significands,
+runs e01 and e02. A CI run of commit d57f233 on a clean clone with an empty
+home folder passed in 53 min 44 s; it rebuilt both levels and both changes,
+and its changed layouts equal those of runs e01 and e02 byte for byte. Change 1's bench adds exact ties with even and odd significands,
 a carry into the exponent, rounding up to and past the largest finite
 value and the flush boundary to the numerics run, and checks every row
 against the model's nearest-even setting; on the base RTL 10 of the 12
