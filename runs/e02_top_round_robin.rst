@@ -14,10 +14,11 @@ The routed top first took the new netlist directly. The select of each
 slice's switch multiplexers changes function, and the layout tool rebuilt
 every multiplexer behind it instead of the select alone:
 
+Of 83,495 inputs of registers, blocks and output ports, 1,077 took
+another signal, and 2,123 gates of the new netlist came in:
+
 .. code-block:: text
 
-   ECO-0020 Of 83495 inputs of registers, blocks and output ports 1077 get another signal.
-            2123 gates of the new netlist come
    eco stage: placed and routed, overflow 81988.0 edges 70627 violations 22806 setup -279.66
    eco stage: 5610 cells added, 2386 removed
 
@@ -33,11 +34,12 @@ driver's place, removes the 56 cells that drove only them, and checks
 every such net against the new function. The new netlist then changes 41
 register inputs:
 
+41 register inputs took another signal, with 36 gates of the new netlist:
+
 .. code-block:: text
 
    rectify: 41 nets driven from 165 new cells
    rectify: every rectified net has its new function
-   ECO-0020 Of 83495 inputs ... 41 get another signal. 36 gates of the new netlist come
    eco stage: 228 cells added, 61 removed, 0 resized, 0 moved of 116205 (0.000%)
 
 Timing
