@@ -30,7 +30,10 @@ the working runs byte for byte. The top's routed stage ends with
 corrections made on sign-off's own extraction, which the layout tool's
 extraction does not match (`runs/t52_top_reference_view.rst`). Its worst
 setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port skew is 34.9
-ps of the 37 allowed. The RTL is frozen (see below).
+ps of the 37 allowed. The RTL is frozen (see below). Since that run the
+slice's sign-off also runs the slice's own bench (`tb/wse_slice_tb.sv`);
+its design and bench groups pass, and the whole sign-off has not been run
+again.
 
 Two late changes are built as stages on the routed base (see below and
 `doc/physical_plan.rst`, section Late changes). Change 1 (the slice's FP32
