@@ -30,3 +30,19 @@ wse_slice,setup_slack_ns,0.012263
 wse_slice,synth_cells,78444
 wse_slice,timed_endpoints,95098
 wse_slice,wire_length_um,578537
+wse_slice_rne,bench_cycles,3256
+wse_slice_rne,bench_cycles_per_tile,9
+wse_slice_rne,bench_slice_tile_cycles,32
+wse_slice_rne,cell_area_um2,15248.6
+wse_slice_rne,core_area_um2,44770.9
+wse_slice_rne,die_area_um2,45241.4
+wse_slice_rne,eco_moved_pct,0
+wse_slice_rne,excepted_endpoints,0
+wse_slice_rne,exceptions,2
+wse_slice_rne,hold_slack_ns,0.008543
+wse_slice_rne,period_ns,0.74
+wse_slice_rne,power_mw,129.449
+wse_slice_rne,setup_slack_ns,0.012263
+wse_slice_rne,synth_cells,76911
+wse_slice_rne,timed_endpoints,95110
+wse_slice_rne,wire_length_um,580471
