@@ -51,8 +51,10 @@ ECO_LEFS_wse = $(ECO_SLICE_VIEWS)/wse_slice.lef
 # The top's change is timed on the changed slice's views
 ECO_SLICE_VIEWS ?= $(BUILD)/eco/slice_rne/final
 # The top was closed on sign-off's extraction, so its change is repaired on
-# it too
-ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS) ECO_REFERENCE_ROUNDS=2
+# it too, and its last late paths get SLVT twins there (setup and hold
+# margins in ps; the hold margin holds in both modes)
+ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS) ECO_REFERENCE_ROUNDS=2 \
+  ECO_TWIN_SETUP_MARGIN=5 ECO_TWIN_HOLD_MARGIN=3 ECO_VT_TWINS_TCL=$(PROJECT_DIR)/flow/scripts/eco_vt_twins.tcl
 
 .PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top eco-equivalence-slice eco-equivalence-top
 

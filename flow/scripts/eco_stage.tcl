@@ -162,6 +162,12 @@ if {$rounds > 0} {
   eco_reference_extraction last
 }
 
+# Last, threshold voltage twins on the paths still under the margin, which
+# move no cell and no wire
+if {[info exists ::env(ECO_TWIN_SETUP_MARGIN)] && $::env(ECO_TWIN_SETUP_MARGIN) ne ""} {
+  source $::env(ECO_VT_TWINS_TCL)
+}
+
 # Give the base cells back their own status
 dict for {name status} $base_status {
   set inst [$block findInst $name]
