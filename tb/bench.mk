@@ -73,14 +73,14 @@ bench-slice:
 	grep -v '^- ' $(SLICE_BENCH_BUILD)/run.log | tail -3; \
 	test "$$(grep -v '^- ' $(SLICE_BENCH_BUILD)/run.log | tail -1)" = "BENCH PASS"
 
-# Run every run in the team's simulator
+# Run every run in the team's simulator, with the clock gate checks
 bench-sim: $(BENCH_LIST)
 	$(if $(value simulate),,$(error the simulator command 'simulate' is not defined in tools/))
 	@mkdir -p $(BENCH_BUILD)/sim
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/sim/$$run.log; \
-	  $(call simulate,$(BENCH_LIST),wse_tb,$(BENCH_SEED),+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \
+	  $(call simulate,$(BENCH_LIST),wse_tb,$(BENCH_SEED),-DWSE_TB_RTL +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \
 	    > $$log 2>&1; \
 	  last=$$(tail -1 $$log); \
 	  printf '%-13s %s\n' $$run "$$last"; \
