@@ -225,3 +225,17 @@ index c15e638..c239e14 100644
  
    `include "wse_tb_protocol.svh"
 +  `include "wse_tb_rounding.svh"
+diff --git a/tests/unit/slice/tb_slice.sv b/tests/unit/slice/tb_slice.sv
+--- a/tests/unit/slice/tb_slice.sv
++++ b/tests/unit/slice/tb_slice.sv
+@@ -727,6 +727,10 @@
+     cblocks    = 1;
+     tests_passed = 0;
+     tests_failed = 0;
++`ifdef REAL_DATAPATH
++    // The changed slice rounds each row's accumulation to nearest, ties to even
++    wse_model_pkg::accumulation_rounding = wse_model_pkg::ROUND_NEAREST_EVEN;
++`endif
+ 
+     test_fed(4, 16);
+     test_fed(1, 12);
