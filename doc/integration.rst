@@ -347,7 +347,9 @@ end. The flat session counts the budgets from a mean that includes the
 slices' registers (about 644 ps at SS in run t32, against about 575 ps for the
 top's). If you time the block flat in the chiplet, count the budgets from the
 hand-off SDC's reference and not from a mean that your session takes over
-the slices as well.
+the slices as well. On the changed revision (run e03) the same check reads
++4.6 ps of setup and +3.2 ps of hold between registers, and -4.8 ps of hold
+at FF with the ports included, where sign-off reads +1.7 ps.
 
 Resets
 ------
@@ -537,7 +539,8 @@ pins and the outline frozen, so it places and connects as the base does.
      - when stacks contend for one slice, its arbiter grants them in turn
        (round robin) in place of the lowest numbered stack first, still for
        a whole tile
-     - 230 cells added, 61 removed, none moved (run e02)
+     - 230 cells added, 61 removed, 117 swapped to their SLVT twins, none
+       moved (run e03)
 
 With ECO 1 the row results of a job with C of 2 or more can differ from the
 base's, while C = 1 gives the same results, because the first tile of a row
@@ -546,9 +549,9 @@ lower numbered stacks that keep sending to the same slice, so the pattern of
 ``d2dp_rx_ready`` changes while the job order rules stay as they are.
 Both revisions read version 0x01 in the ID register, so software cannot
 tell them apart. The changed slice signs off with +12.3 ps of setup and
-+8.5 ps of hold, as the base (run e01). The changed top misses setup by
-26.1 ps at sign-off (run e02), so the changed revision is not
-signed off.
++8.5 ps of hold, as the base (run e01). The changed top, on the changed
+slice's views, signs off with +1.3 ps of setup and +1.7 ps of hold, both on
+the activation store's input paths, and 34.8 ps of port skew (run e03).
 
 Hand-off views
 --------------

@@ -706,13 +706,13 @@ them to 1% as a goal.
 
    * - figure
      - change 1, slice (run e01)
-     - change 2, top (run e02)
+     - change 2, top (run e03)
    * - placed cells (sign-off's count)
      - 91,552
      - 95,597
    * - cells added / removed / resized / moved
      - 453 / 43 / 0 / 0
-     - 230 / 61 / 0 / 0
+     - 230 / 61 / 117 / 0
    * - nets rerouted
      - 681
      - 2,258
@@ -723,8 +723,8 @@ them to 1% as a goal.
      - proved (40 s)
      - proved (17 s)
    * - sign-off
-     - see the README
-     - setup open: -26.1 ps at SS (15 ends), hold +4.5 ps
+     - SIGNOFF PASS, setup +12.3 ps, hold +8.5 ps
+     - SIGNOFF PASS, setup +1.3 ps, hold +1.7 ps
 
 The round-robin change needs one step more. Its netlist changes the
 function of the select nets that the 2,048 switch multiplexers read, and
@@ -734,6 +734,17 @@ overflow). The change's rectify step first drives every net of the base
 whose function is an old select or grant from new logic in its old
 driver's place, found by truth tables over the arbiters' registers, so
 that the multiplexers stay where they are (run e02).
+
+The change then missed setup by 26.1 ps at sign-off, on a switch output
+register of RVT driving a long wire to a slice pin that the incremental
+routing had lengthened, on input paths through RVT hold buffers, and on
+receive logic behind the new round-robin pick. The frozen tree keeps the
+skew that these paths see, and a further repair round, which buffers and
+resizes and so moves wires, made it worse. The top's stage therefore ends,
+on the last reading of sign-off's extraction, by swapping every cell on the
+paths under 5 ps of setup to its SLVT twin where hold keeps 3 ps in both
+modes: same footprint and pins, so no cell or wire moves (118 cells, 33 of
+them registers; run e03).
 
 Open items
 ----------

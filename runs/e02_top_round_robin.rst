@@ -110,3 +110,6 @@ so these paths had 35 to 67 ps in the base and the round-robin pick adds
 one AO222 and its wire to them. The clock tree is frozen, so the skew
 stays. This change is not signed off; the item is listed in
 ``signoff/pending``.
+
+Run e03 closes this change: its stage now ends with SLVT twins on the late
+paths, and the whole sign-off passes (``runs/e03_top_round_robin_twins.rst``).

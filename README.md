@@ -40,11 +40,14 @@ Two late changes are built as stages on the routed base (see below and
 accumulation rounds to nearest, ties to even) gives SIGNOFF PASS in its own
 sign-off configuration `signoff/wse_slice_rne.toml`, whole, with its
 figures recorded in `runs/signoff.csv` (run e01). Change 2 (round-robin
-arbitration per slice at the top) is built on the changed slice's views
-and proved equal to its RTL, but misses setup by 26.1 ps at sign-off on
-15 ends, switch outputs whose long wires to the slices the incremental
-routing lengthened (run e02), so it is **not signed off**, and
-release 1.0 is not declared.
+arbitration per slice at the top), built on the changed slice's views, gives
+SIGNOFF PASS in `signoff/wse_round_robin.toml`, whole, with its figures
+recorded (run e03, commit 358cce1): setup +1.3 ps, hold +1.7 ps, port skew
+34.8 of 37 ps. Its stage ends by swapping the cells of its last late paths
+to their SLVT twins on sign-off's extraction, which moves no cell or wire.
+Each revision is thus signed off level by level in separate runs; one
+`make signoff` over both revisions from a clean checkout has not been run
+yet, and release 1.0 is not declared.
 
 A trial of the activation store in two halves, each beside its own SRAMs,
 took the top's global route overflow from 6,170 to 717 tracks at the same
@@ -57,10 +60,10 @@ protocol models, constraints by mode, synthesis, floorplans, scan, placement,
 clock trees, routing, fill and GDS of both levels, the slice's routed
 abstract used at the top, equivalence of the layout netlists, the whole
 sign-off of both levels, `make signoff`, the floorplan, reset, scan and
-route checks, the slice's outline as a locked goal, and late change 1.
-Open: the items in `signoff/pending` (global route overflow at the top,
-late change 2's setup), the release, and `make signoff` over both
-revisions.
+route checks, the slice's outline as a locked goal, and both late
+changes, each signed off in its own configuration.
+Open: the item in `signoff/pending` (global route overflow at the top), the
+release, and `make signoff` over both revisions from a clean checkout.
 
 | target | goal | measured | commit, run |
 |---|---|---|---|
@@ -88,8 +91,9 @@ revisions.
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
 | late change 1, slice routed setup / hold, sign-off | no violation | +12.3 / +8.5 ps, SIGNOFF PASS | run e01 |
-| late change 2, top setup / hold, sign-off | no violation | setup -26.1 ps at `u_slice0/in_data[357]` (SS, func; 15 ends, open), hold +4.5 ps | run e02, sign-off slack |
-| cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e02 |
+| late change 2, top setup / hold, sign-off | no violation | setup +1.3 ps (SS, func), hold +1.7 ps (FF), SIGNOFF PASS | 358cce1, run e03 |
+| late change 2, top port skew | 37 ps at most | 34.8 ps | 358cce1, run e03, sign-off clocks |
+| cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e03 |
 | top global route overflow with the store in halves | none | 717 tracks (trial, RTL not taken in) | run t61 |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
 
@@ -156,12 +160,13 @@ placed cells (standard cells, taps, SRAMs and slices, without fillers).
 | change | level | added | removed | resized | moved | nets rerouted | flops added (leaf, chain) | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|---|
 | 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 681 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved | SIGNOFF PASS (29 groups) |
-| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 230 | 61 | 0 | 0 of 95,597 | 2,258 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | open: setup -26.1 ps |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 230 | 61 | 117 (SLVT twins) | 0 of 95,597 | 2,258 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | SIGNOFF PASS (30 groups) |
 
 The figures come from each change's sign-off configuration (frozen check),
-runs e01 and e02. A CI run of commit d57f233 on a clean clone with an empty
+runs e01 and e03. A CI run of commit d57f233 on a clean clone with an empty
 home folder passed in 53 min 44 s; it rebuilt both levels and both changes,
-and its changed layouts equal those of runs e01 and e02 byte for byte. Change 1's bench adds exact ties with even and odd significands,
+and its changed layouts equal those of runs e01 and e02 byte for byte
+(run e03's layout of change 2 came after it). Change 1's bench adds exact ties with even and odd significands,
 a carry into the exponent, rounding up to and past the largest finite
 value and the flush boundary to the numerics run, and checks every row
 against the model's nearest-even setting; on the base RTL 10 of the 12
