@@ -78,25 +78,37 @@ model: model-install
 model-install:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
-# Rebuild every level and run the sign-off command and the own checks,
-# going on past a failure so that every result is seen. Each sign-off run
-# writes its figures to runs/signoff.csv. The slice's sign-off
-# runs beside the top's layout, which needs only the slice's final views.
+# Rebuild every level and both late changes, run the sign-off command on
+# the four configurations and the own checks on both revisions, going on
+# past a failure so that every result is seen. With the default flags each
+# sign-off run writes its figures to runs/signoff.csv; with
+# SIGNOFF_FLAGS=--release each runs at the release bars and compares its
+# figures with the recorded ones instead. A whole sign-off of the top used
+# up to 34 GB of the machine's 47 (run e03, -j 6), its sign-off process
+# alone holding 16 GB to the end, and over 30 GB until its mutants were
+# done, so the tops run alone, one after the other. The two slices' runs go
+# one after the other beside the top's layout and the late changes'
+# layouts, which need only the slices' final views.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOGS = $(BUILD)/signoff
 signoff:
 	$(MAKE) --no-print-directory flow-slice
 	@status=0; \
-	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/wse_slice \
-	  > $(BUILD)/signoff/wse_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory flow-top || status=1; \
-	wait $$slice || status=1; \
-	cat $(BUILD)/signoff/wse_slice.log; \
-	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD)/signoff/wse || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
+	( $(SIGNOFF) run signoff/wse_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wse_slice \
+	    > $(SIGNOFF_LOGS)/wse_slice.log 2>&1; first=$$?; \
+	  $(SIGNOFF) run signoff/wse_slice_rne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wse_slice_rne \
+	    > $(SIGNOFF_LOGS)/wse_slice_rne.log 2>&1 && exit $$first ) & slices=$$!; \
+	$(MAKE) --no-print-directory flow-top || status=1; \
 	$(MAKE) --no-print-directory eco-top || status=1; \
-	$(SIGNOFF) run signoff/wse_slice_rne.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/wse_slice_rne || status=1; \
-	$(SIGNOFF) run signoff/wse_round_robin.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD)/signoff/wse_round_robin || status=1; \
+	wait $$slices || status=1; \
+	$(SIGNOFF) run signoff/wse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wse \
+	  > $(SIGNOFF_LOGS)/wse.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/wse_round_robin.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wse_round_robin \
+	  > $(SIGNOFF_LOGS)/wse_round_robin.log 2>&1 || status=1; \
+	for name in wse_slice wse_slice_rne wse wse_round_robin; do tail -1 $(SIGNOFF_LOGS)/$$name.log; done; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 

@@ -191,7 +191,7 @@ and OpenROAD. `tools/` holds everything that names those four tools.
 | `make ci` | the test command: lock, design and bench checks, mutants, both levels at full size through detailed routing and fill with the route checks, the early sign-off run and the floorplan check on each level, and the equivalence of the last netlists |
 | `make flow` | synthesis and layout of the slice and then the top (`make flow-slice`, `make flow-top`) |
 | `make model` | the Murphi models of the slot and credit protocol (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks (`make checks`: flat timing, scan shift, reset, SLVT and floorplan) |
+| `make signoff` | both levels and both late changes from a clean checkout to GDS, the sign-off command on all four configurations (the slices' beside the tops' layouts, the tops one after the other), and the project's own checks on both revisions (`make checks`, `make checks-eco`: flat timing, scan shift, reset, SLVT and floorplan); `SIGNOFF_FLAGS=--release` runs each at the release bars and compares with the recorded figures |
 | `make eco-slice`, `make eco-top` | the late changes on the routed base of each level; `make checks-eco` runs the project's checks on them |
 | `make handoff` | GDS, LEF, the slice's Liberty per corner, netlists, SPEF per corner and a stand-alone SDC per mode of each revision, under `build/handoff/` |
 
