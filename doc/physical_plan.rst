@@ -735,6 +735,22 @@ whose function is an old select or grant from new logic in its old
 driver's place, found by truth tables over the arbiters' registers, so
 that the multiplexers stay where they are (run e02).
 
+``make eco-picture ECO=NAME`` draws each change on its layout: the cells it
+added in green, the cells that took another master (the SLVT twins) in
+yellow, with the list of both in ``build/eco/NAME/final/cells.txt``, taken
+from the base's and the changed DEF. Change 1's cells stand between the first
+two SRAM columns, at the height of the lower row of SRAMs (run e01); change 2's new
+logic stands at the top edge of the switch region, beside the arbiters, and
+its twins lie along the late paths, over the receive regions and the
+activation store's input paths (run e03). Standard cells are not drawn at
+the top's scale.
+
+.. image:: images/eco_slice_rne.png
+   :width: 40%
+
+.. image:: images/eco_top_round_robin.png
+   :width: 100%
+
 The change then missed setup by 26.1 ps at sign-off, on a switch output
 register of RVT driving a long wire to a slice pin that the incremental
 routing had lengthened, on input paths through RVT hold buffers, and on

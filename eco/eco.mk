@@ -136,3 +136,27 @@ eco-equivalence-top:
 	$(MAKE) --no-print-directory eqcheck-top ECO=top_round_robin TOP_LIST=$(BUILD)/eco/top_round_robin/files.f \
 	  TOP_NETLIST=$(BUILD)/eco/top_round_robin/final/wse.v SLICE_SLOW_LIB=$(ECO_SLICE_VIEWS)/wse_slice_slow.lib \
 	  EQUIV_DESIGN=$(BUILD)/eco/top_round_robin/design.json EQUIV_NAME=top_round_robin
+
+# Picture of a change: its added cells (first highlight colour) and the
+# cells that took another master (second), on the changed layout, whole
+# and zoomed to the cells with 10 um around them
+ECO_PICTURE_LEFS_wse_slice = $(filter-out %/wse_slice.lef,$(PICTURE_LEFS))
+ECO_PICTURE_LEFS_wse = $(PICTURE_LEFS)
+ECO_PICTURE_RESOLUTION_wse_slice = 0.2
+ECO_PICTURE_RESOLUTION_wse = 0.5
+ECO_PICTURE_WIDTH_wse_slice = 500
+ECO_PICTURE_WIDTH_wse = 1200
+
+.PHONY: eco-picture
+eco-picture:
+	python3 eco/eco_cells.py $(BUILD)/$(ECO_LEVEL)/final/$(ECO_LEVEL).def $(ECO_BUILD)/final/$(ECO_LEVEL).def \
+	  $(ECO_BUILD)/final/cells.txt
+	rm -f $(ECO_BUILD)/final/picture.png $(ECO_BUILD)/final/picture_zoom.png
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_PICTURE_LEFS_$(ECO_LEVEL))" \
+	  PICTURE_DEF=$(ECO_BUILD)/final/$(ECO_LEVEL).def ECO_CELLS=$(ECO_BUILD)/final/cells.txt \
+	  PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION_$(ECO_LEVEL)) PICTURE_ZOOM_RESOLUTION=0.1 \
+	  PICTURE_PNG=$(ECO_BUILD)/final/picture.png PICTURE_ZOOM_PNG=$(ECO_BUILD)/final/picture_zoom.png \
+	  timeout 900 $(OPENROAD_GUI) -no_splash -gui -exit flow/scripts/eco_picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/final/picture.log; exit 1)
+	grep "eco picture:" $(ECO_BUILD)/final/picture.log
+	magick $(ECO_BUILD)/final/picture.png -resize $(ECO_PICTURE_WIDTH_$(ECO_LEVEL))x -colors 64 $(ECO_BUILD)/final/picture_small.png
