@@ -164,6 +164,13 @@ vt-slice:
 vt-top:
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/vt_share.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=vt_$(REPORT_STAGE),$(TOP_SDC))
 
+# Clock lead of the top's SRAMs over their input registers, on the final
+# layout and sign-off's extractor's SPEF of it
+sram-lead-top:
+	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/sram_lead.tcl SRAM_LEAD_MASTER=fakeram_256x128 \
+	  SRAM_LEAD_SPEF=$(BUILD)/wse/final/wse.spef RUN_LOG_NAME_STEM=sram_lead,$(TOP_SDC))
+	grep "sram lead:" $(BUILD)/wse/logs/asap7/wse/base/sram_lead.log
+
 paths-top:
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=paths_$(REPORT_STAGE),$(TOP_SDC))
 	$(call orfs,wse,run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_paths.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_FUNC=1 RUN_LOG_NAME_STEM=paths_func_$(REPORT_STAGE),$(TOP_SDC))

@@ -261,10 +261,17 @@ is larger there.
      - 33 to 47 ps
      - 64 to 90 ps
      - run s07
+   * - 8 in the top's band, over the 138 registers that feed each
+     - 27 to 87 ps (means 32 to 82 ps)
+     - 35 to 127 ps (means 42 to 121 ps)
+     - run t60, ``make sram-lead-top``
 
 The SRAM clock pins of the slice see 22 to 24 ps of slew (run s07). The eight
-SRAMs in the band of the top hang on the top's tree by the same method, and
-their lead was not reported separately at the top. Sign-off's slack
+SRAMs in the band of the top hang on the top's tree by the same method; the
+top's figures are read on the final layout with sign-off's extractor's
+SPEF of it, from each SRAM's clock pin to the clock pins of the registers
+whose outputs reach its inputs (``flow/scripts/sram_lead.tcl``). SRAM 3 has
+the least lead, 27.3 ps at FF to its nearest register. Sign-off's slack
 through every SRAM pin of the top passes at SS, TT and FF (run t60).
 
 The lead is part of the design, so time the block with propagated clocks.
