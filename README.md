@@ -32,8 +32,8 @@ extraction does not match (`runs/t52_top_reference_view.rst`). Its worst
 setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port skew is 34.9
 ps of the 37 allowed. The RTL is frozen (see below). Since that run the
 slice's sign-off also runs the slice's own bench (`tb/wse_slice_tb.sv`);
-its design and bench groups pass, and the whole sign-off has not been run
-again.
+a whole run of it at the release bars passed on the same layout
+(`runs/r01_release_trials.rst`).
 
 Two late changes are built as stages on the routed base (see below and
 `doc/physical_plan.rst`, section Late changes). Change 1 (the slice's FP32
@@ -47,7 +47,10 @@ recorded (run e03, commit 358cce1): setup +1.3 ps, hold +1.7 ps, port skew
 to their SLVT twins on sign-off's extraction, which moves no cell or wire.
 Each revision is thus signed off level by level in separate runs; one
 `make signoff` over both revisions from a clean checkout has not been run
-yet, and release 1.0 is not declared.
+yet, and release 1.0 is not declared. At the release bars, on the working
+builds, the base slice and the base top both give SIGNOFF PASS with every
+recorded figure measured again (`runs/r01_release_trials.rst`); the changed
+revision's configurations were not run there.
 
 A trial of the activation store in two halves, each beside its own SRAMs,
 took the top's global route overflow from 6,170 to 717 tracks at the same
