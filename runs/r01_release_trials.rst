@@ -66,10 +66,28 @@ gating only (the gate checks of ``make bench`` catch them). The 18
 recorded figures of run t60 were measured again within their tolerances
 (setup +3.3 ps, hold +4.9 ps, 679.5 mW).
 
+``wse_slice_rne``
+-----------------
+
+The changed slice of run e01, with the configuration as it stands since
+commit d094581, ``-j 8``, 24 min, alone on the machine (it held at most
+24 GB):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 156 s
+   PASS  slack        36 of 36 items passed, 206 s
+   PASS  bench        15 of 15 items passed, 893 s
+   PASS  drc          3 of 3 items passed, 1347 s
+   PASS  mutants      2 of 2 items passed, 1435 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wse_slice_rne: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Mutants: 28 of 30 and 18 of 20 caught; survivors 8, 9, 92 and 98, as the
+README explains for the base slice.
+
 Not tried at the release bars
 -----------------------------
 
-``wse_slice_rne`` and ``wse_round_robin``, the changed revision's two
-configurations. Their whole runs with ``--record`` passed (runs e01 and
-e03); at a release the changed slice loses its extra bench for the mutant
-count, as the base slice did above.
+``wse_round_robin``, the changed top. Its whole run with ``--record``
+passed (run e03).

@@ -48,9 +48,9 @@ to their SLVT twins on sign-off's extraction, which moves no cell or wire.
 Each revision is thus signed off level by level in separate runs; one
 `make signoff` over both revisions from a clean checkout has not been run
 yet, and release 1.0 is not declared. At the release bars, on the working
-builds, the base slice and the base top both give SIGNOFF PASS with every
-recorded figure measured again (`runs/r01_release_trials.rst`); the changed
-revision's configurations were not run there.
+builds, the base slice, the base top and the changed slice give SIGNOFF
+PASS with every recorded figure measured again
+(`runs/r01_release_trials.rst`); the changed top was not run there.
 
 A trial of the activation store in two halves, each beside its own SRAMs,
 took the top's global route overflow from 6,170 to 717 tracks at the same
