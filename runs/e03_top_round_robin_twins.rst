@@ -108,9 +108,13 @@ at commit 358cce1 with ``-j 6``, took 103 min:
 
 The worst setup and hold ends are now the activation store's input
 paths, the same ends that bound the base top (+3.3 ps at
-``s_axis_act_tdata[182]``); the swaps left hold at the activation store's
-write registers nearer zero, and setup there 2 ps nearer too, because the
-port budgets count from the mean clock arrival of the port registers.
+``s_axis_act_tdata[182]``). These paths had lost slack in the change before
+the swaps (-12.6 ps at ``u_act_store.g_write[1].data[27]`` in run e02); the
+swaps took setup there back to +1.3 ps and hold at the activation store's
+write registers to +1.7 ps. Why the change itself cost these input paths
+slack was not traced: the port budgets count from the mean clock arrival
+of the port registers, and the change rerouted 2,258 nets, and either may
+be the cause.
 
 ``make checks-eco`` passed on this layout: flat timing between registers
 at SS and FF in both modes (setup +4.6 ps, hold +3.2 ps; with the ports
