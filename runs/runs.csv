@@ -93,3 +93,7 @@ e01,wse_slice,eco,sign-off,12.3,0,8.5,,0,,,e01_slice_rne.rst
 e02,wse,eco,sign-off,-26.1,-87.4,4.5,0,0,,,e02_top_round_robin.rst
 t61,wse,global route,estimate,-87.0,-12526,,717,,,42776,t61_act_store_halves.rst
 e03,wse,eco,sign-off,1.3,0,1.7,0,0,,,e03_top_round_robin_twins.rst
+r02,wse_slice,release,sign-off,12.3,0,8.5,,0,,,r02_release.rst
+r02,wse,release,sign-off,3.3,0,4.9,,0,,,r02_release.rst
+r02,wse_slice,eco release,sign-off,12.3,0,8.5,,0,,,r02_release.rst
+r02,wse,eco release,sign-off,1.3,0,1.7,0,0,,,r02_release.rst

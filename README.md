@@ -15,128 +15,139 @@ result drain) is hardened once and placed four times, and the top `wse`
 holds flit receive, the 4x4 tile switch, the credit manager, the activation
 store (eight SRAMs), the result assembly and the register port.
 
-![Routed top with its four slices](doc/images/wse_routed.png)
+<img src="doc/images/wse_routed.png" width="600" alt="Routed top level with its four slices">
 
-*Routed top level with its four slices, run t60 of `runs/`.*
+*Routed top level with its four slices, 724 x 420 um, run t60 of `runs/`.*
+
+## Release 1.0
+
+Release 1.0 is commit 6732981. It holds two revisions, each signed off at
+both levels:
+
+| revision | slice | top | what it is |
+|---|---|---|---|
+| base | `wse_slice` | `wse` | the frozen RTL (commit 385c0f6) and the layouts that `make` builds from it |
+| changed | `wse_slice_rne` | `wse_round_robin` | the base with late change 1 (the slice's FP32 row accumulation rounds to nearest, ties to even) and late change 2 (round-robin arbitration per slice at the top), built as stages on the routed base |
+
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` ran once on a clean
+checkout of commit 6732981 with an empty home folder, in 5 h 20 min, and exited 0 (run r02,
+`runs/r02_release.rst`). It rebuilt both levels and both late changes from
+the RTL; the rebuilt final DEF files and netlists equal those of runs s11,
+t60, e01 and e03 byte for byte. The sign-off command then judged each
+configuration at the release bars, comparing every recorded figure with
+`runs/signoff.csv`:
+
+| configuration | verdict | groups passed | reported open |
+|---|---|---|---|
+| `signoff/wse_slice.toml` | SIGNOFF PASS | 28 (lock not applicable, see below) | nothing |
+| `signoff/wse.toml` | SIGNOFF PASS | 30 | nothing |
+| `signoff/wse_slice_rne.toml` | SIGNOFF PASS | 29 (lock not applicable, see below) | nothing |
+| `signoff/wse_round_robin.toml` | SIGNOFF PASS | 31 | nothing |
+
+`make checks` (base) and `make checks-eco` (changed revision) passed after them: flat timing at SS and FF in both modes, scan shift through all 8 and 40 chains of each final netlist, the four-state reset, the SLVT share and the floorplan checks. The checkout stood in a folder with no locked limits beside
+it, so the two slices' runs, which came first, found nothing for their lock
+group to compare; the limits were put beside the checkout before the tops'
+runs began, whose lock groups passed. The lock group alone, run on the same
+checkout afterwards, passed for both slice configurations. The project-own
+row in `signoff/pending` (global route overflow at the top, below) did not
+count as open at the release bars.
+
+## Targets and measured results
+
+Every figure names its commit and run. Run r02 is the release run above, at
+commit 6732981; a figure of r02 is read from the sign-off command's report
+of that configuration (`report.json`) or from `make checks` (base) and
+`make checks-eco` (changed revision) at its end. Older runs' figures come
+from the scripts at the commit that added their row to `runs/runs.csv`;
+their records in `runs/` give the report lines.
+
+| target | goal | base revision | changed revision |
+|---|---|---|---|
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 (6732981, r02) | 9.000 (6732981, r02) |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 (6732981, r02) | 32.000 (6732981, r02) |
+| sign-off bench items | all pass | slice 15 of 15, top 16 of 16 (6732981, r02) | slice 15 of 15, top 16 of 16 (6732981, r02) |
+| bench runs outside sign-off | all pass | 12 of 12 in the simulator (9f273d6, `make bench-sim`); 12 of 12 in Verilator with the clock gate checks (6732981, r02, `make bench`) | change 2's bench 12 of 12 in Verilator (6732981, r02, `make eco-bench ECO=top_round_robin`); change 1's bench 12 of 12 (6732981, r02, `make eco-bench ECO=slice_rne`) |
+| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level (6732981, r02) | 24 of 24 at each level (6732981, r02) |
+| line and branch coverage | 90% | slice 99.70% and 99.56%, top 99.84% and 99.34% (6732981, r02) | slice 99.70% and 99.57%, top 99.84% and 99.35% (6732981, r02) |
+| mutants caught, all / control | 26 of 30 and 14 of 20 | slice 28 and 18, top 28 and 19 (6732981, r02) | slice 28 and 18, top 28 and 19 (6732981, r02) |
+| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis (6732981, r02) | 76,911 after synthesis of the changed RTL (6732981, r02) |
+| top's own cells | planned 42,000 (ceiling 56,000) | 41,482 after synthesis (6732981, r02) | 39,648 after synthesis of the changed RTL (6732981, r02) |
+| placed setup slack, slow corner | -37 ps or better | slice +16.1 ps (s05); top +24.2 ps on the uncorrected views (t20), -135.8 ps on the corrected views with ideal clocks (t32) | not placed again: a late change places only its new cells on the routed base |
+| slice setup / hold, sign-off, SS TT FF | no violation | +12.3 / +8.5 ps (6732981, r02) | +12.3 / +8.5 ps (6732981, r02) |
+| top setup / hold, sign-off | no violation | +3.3 ps (SS, func) / +4.9 ps (FF) (6732981, r02) | +1.3 ps (SS, func) / +1.7 ps (FF) (6732981, r02) |
+| top setup / hold, the layout tool's routed or late change stage on sign-off's extraction | no violation | +7.40 / +6.38 ps (64cc6fe, t60) | +4.57 / +3.23 ps (358cce1, e03) |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see Status) (6732981, r02) | setup +4.6 ps (SS, func), hold +3.2 ps (FF); with the ports, hold -4.8 ps (FF, see Status) (6732981, r02) |
+| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps (6732981, r02) | 23.1 ps, 25.3 ps (6732981, r02) |
+| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps (6732981, r02) | 34.8 ps (6732981, r02) |
+| router violations | none | slice 0, top 0 (6732981, r02) | slice 0, top 0 (6732981, r02) |
+| top slew at every pin | 320 ps at most | no pin over at any corner (6732981, r02) | no pin over at any corner (6732981, r02) |
+| global route overflow before detailed routing | none | slice 0 (s07); top 6,170 tracks, all within the router's reserve (t50; t60 routes it again, identically), **open** | changed nets routed incrementally with 0 overflow (e01, e03) |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% (6732981, r02) | slice 9.1%, top 25.4% (6732981, r02) |
+| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) (6732981, r02) | the same (6732981, r02) |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW), top 1.39% (6732981, r02) | slice 0.70%, top 1.39% (6732981, r02) |
+| power, sign-off's workload at TT | no target | slice 129.4 mW, top 679.5 mW (6732981, r02) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (6732981, r02) | slice 8 of 8, top 40 of 40 (6732981, r02) |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels (6732981, r02) | pass at both levels (6732981, r02) |
+| cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552, top 0 of 95,597 (6732981, r02) |
 
 ## Status
 
-The base revision is **signed off** at both levels. `make signoff`, run as
-one command on a clean checkout of commit 3b19566, rebuilt both levels from
-the RTL to GDS and gave SIGNOFF PASS on the slice `wse_slice` (run s11, 28
-groups) and on the top `wse` (run t60, 29 groups), and `make checks` passed
-after them (`runs/t60_top_signoff.rst`). The rebuilt layouts equal those of
-the working runs byte for byte. The top's routed stage ends with
-corrections made on sign-off's own extraction, which the layout tool's
-extraction does not match (`runs/t52_top_reference_view.rst`). Its worst
-setup at sign-off is +3.3 ps and its worst hold +4.9 ps; port skew is 34.9
-ps of the 37 allowed. The RTL is frozen (see below). Since that run the
-slice's sign-off also runs the slice's own bench (`tb/wse_slice_tb.sv`);
-a whole run of it at the release bars passed on the same layout
-(`runs/r01_release_trials.rst`).
-
-Two late changes are built as stages on the routed base (see below and
-`doc/physical_plan.rst`, section Late changes). Change 1 (the slice's FP32
-accumulation rounds to nearest, ties to even) gives SIGNOFF PASS in its own
-sign-off configuration `signoff/wse_slice_rne.toml`, whole, with its
-figures recorded in `runs/signoff.csv` (run e01). Change 2 (round-robin
-arbitration per slice at the top), built on the changed slice's views, gives
-SIGNOFF PASS in `signoff/wse_round_robin.toml`, whole, with its figures
-recorded (run e03, commit 358cce1): setup +1.3 ps, hold +1.7 ps, port skew
-34.8 of 37 ps. Its stage ends by swapping the cells of its last late paths
-to their SLVT twins on sign-off's extraction, which moves no cell or wire.
-Each revision is thus signed off level by level in separate runs; one
-`make signoff` over both revisions from a clean checkout has not been run
-yet, and release 1.0 is not declared. At the release bars, on the working
-builds, the base slice, the base top and the changed slice give SIGNOFF
-PASS with every recorded figure measured again
-(`runs/r01_release_trials.rst`); the changed top was not run there.
-
-A trial of the activation store in two halves, each beside its own SRAMs,
-took the top's global route overflow from 6,170 to 717 tracks at the same
-band height (run t61). Its RTL change is kept as a patch in `runs/`, and
-the top stays on the signed-off base until the change routes clean.
-
 Closed: specification, reference model, RTL of both levels, testbench with
 its figures, coverage and mutants, gate-level runs from random starts, the
-protocol models, constraints by mode, synthesis, floorplans, scan, placement,
-clock trees, routing, fill and GDS of both levels, the slice's routed
-abstract used at the top, equivalence of the layout netlists, the whole
-sign-off of both levels, `make signoff`, the floorplan, reset, scan and
-route checks, the slice's outline as a locked goal, and both late
-changes, each signed off in its own configuration.
-Open: the item in `signoff/pending` (global route overflow at the top), the
-release, and `make signoff` over both revisions from a clean checkout.
+protocol models, constraints by mode, synthesis, floorplans, scan,
+placement, clock trees, routing, fill and GDS of both levels, the slice's
+routed abstract used at the top, equivalence of the layout netlists, both
+late changes as scripted stages, the hand-off views, the integration notes,
+the floorplan, reset, scan and route checks, the slice's outline as a locked
+goal, the whole sign-off of all four configurations at the release bars
+from one `make signoff` on a clean checkout, and release 1.0.
 
-| target | goal | measured | commit, run |
-|---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 | 3b19566, sign-off bench, run t60 |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 | 3b19566, sign-off bench, run t60 |
-| bench runs | all pass | 12 of 12, 16 of 16 sign-off items at the top; 12 of 12 in the simulator too | 3b19566, runs s11 and t60; 9f273d6, `make bench-sim` |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level | runs s11 and t60 |
-| line and branch coverage | 90% | 99.84% and 99.34% | 86edfaf, sign-off coverage group |
-| mutants, top / slice draw | 26 of 30 and 14 of 20 in control | 28 and 19 / 28 and 18 caught | sign-off mutants group, top at commit 86edfaf, slice at 88e0e66 |
-| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis | runs s10 and s11, sign-off size |
-| top's own cells | planned 42,000 since the first synthesis (ceiling 56,000) | 41,482 after synthesis | run t60, sign-off size |
-| slice placed setup slack, slow corner | -37 ps or better | +16.1 ps | run s05 |
-| top placed setup slack, slow corner | -37 ps or better | +24.2 ps on the uncorrected views (t20); -135.8 ps on the corrected views with ideal clocks (t32) | runs t20, t32 |
-| slice routed setup / hold, SS TT FF | no violation | +12.3 / +8.5 ps worst | runs s10 and s11, sign-off slack |
-| top routed setup / hold, flow's routed stage on sign-off's extraction | no violation | +7.40 / +6.38 ps | 64cc6fe, run t60 |
-| top routed setup / hold, sign-off | no violation | setup +3.3 ps (SS, func), hold +4.9 ps (FF) | 3b19566, run t60, sign-off slack |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see below) | 3b19566, run t60, `make checks` |
-| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps | run s07, sign-off clocks |
-| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps at worst over SS, TT and FF | 3b19566, run t60, sign-off clocks |
-| router violations | none | slice 0, top 0 | runs s07, t60 |
-| top slew at every pin | 320 ps at most | no pin over at any corner (5 in run t43) | run t60, sign-off electrical |
-| global route overflow before detailed routing | none | slice 0; top 6,170 tracks, all within the router's reserve | runs s07, t50 (t60 routes it again, identically), open |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% | runs s11, t60, `make checks` |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) | runs s11, t60 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW); top 1.39% | runs s11, t60 |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 | runs s11, t60, `make checks` |
-| late change 1, slice routed setup / hold, sign-off | no violation | +12.3 / +8.5 ps, SIGNOFF PASS | run e01 |
-| late change 2, top setup / hold, sign-off | no violation | setup +1.3 ps (SS, func), hold +1.7 ps (FF), SIGNOFF PASS | 358cce1, run e03 |
-| late change 2, top port skew | 37 ps at most | 34.8 ps | 358cce1, run e03, sign-off clocks |
-| cells moved by a late change | 1% of the placed cells | 0 (slice), 0 (top) | runs e01, e03 |
-| top global route overflow with the store in halves | none | 717 tracks (trial, RTL not taken in) | run t61 |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels | runs s11, t60, `make checks` |
+Open: the one item in `signoff/pending`, the top's global route overflow
+(6,170 tracks before detailed routing, all within the router's reserve;
+detailed routing finishes with no violation). Three attempts at it and the
+first iteration of a fourth (the activation store in two halves beside
+their SRAMs, run t61: 717 tracks at the same band height, RTL kept as a
+patch in `runs/`) did not clear it, and the top stays on the signed-off
+base.
 
-A run's figures come from the scripts at the commit that added its row to
-`runs/runs.csv`; its record in `runs/` gives the report lines.
+Notes on the figures:
 
-`make signoff` ran to its end on a clean checkout of commit 3b19566 in
-3 h 00 min and exited 0 (`runs/t60_top_signoff.rst`). It runs the slice's
-sign-off beside the top's layout, then the top's, each writing its figures
-to `runs/signoff.csv`, and then `make checks`: flat timing at SS and FF in
-both modes (its SPEF files come from sign-off's extractor, run on each
-level's final DEF), the scan shift and four-state reset of both final
-netlists, the SLVT share and the floorplan checks. That run's bench caught
-26 of 30 and 19 of 20 of the top's mutants; the bench has since caught 28
-and 19 (the mutants row above). Of the mutants that still survive sign-off's draw,
-five only change clock gating (top 11, 21 and 99, slice 8 and 92). The
-specification now says when each clock gate must be open and when off
-(section Clock gating), and `make bench` checks every gate against it on
-the RTL and catches all five, each shown by applying the mutant by hand.
-Sign-off's own draw cannot count them, because its design check refuses a
-bench that reaches inside the design, so those checks stand behind a
-define that only `make bench` sets. Slice mutant 9 is caught by the
-slice's own bench (`tb/wse_slice_tb.sv`, run by sign-off as an extra
-bench), which cuts a tile short with the next beat 0 in every slot; the
-top's ports never do that. Slice mutant 98 cannot be shown: a flush resets
-the activation FIFO's pointers, so the beat pushed during it is always
-overwritten before any read. Flat timing judges paths between
-registers. With the ports included it reads -0.7 ps of hold at FF on four
-inputs of the activation store (`s_axis_act_tdata[21]` to
-`u_act_store.g_write[1].data[21]`), where sign-off reads +4.9 ps on the
-same end: the port budgets count from the mean clock arrival of the
-session's registers, and the flat session counts the slices' registers
-too.
-
-The flow's own final report reads the layout tool's extraction, which does
-not match sign-off's; the top's route check therefore reads the figures that
-the routed stage takes on sign-off's extractor (`5_2_reference.json`, see
-`tools/README.rst`).
-
-The open items, each with its figure, are in `signoff/pending`.
+- The top's routed stage ends with corrections made on sign-off's own
+  extraction, which the layout tool's extraction does not match
+  (`runs/t52_top_reference_view.rst`); the top's route check therefore
+  reads the figures that the routed stage takes on sign-off's extractor
+  (`5_2_reference.json`, see `tools/README.rst`). Late change 2 ends by
+  swapping the cells of its last late paths to their SLVT twins on
+  sign-off's extraction, which moves no cell or wire (run e03).
+- Setup and hold of the top are thin in both revisions, on the activation
+  store's input paths: +3.3 and +4.9 ps in the base, +1.3 and +1.7 ps with
+  the late changes. Late change 2 had cost those paths slack before its
+  swaps (-12.6 ps in run e02); why was not traced.
+- Flat timing judges paths between registers. With the ports included it
+  reads -0.7 ps of hold at FF on four inputs of the activation store in
+  the base (`s_axis_act_tdata[21]` to `u_act_store.g_write[1].data[21]`)
+  and -4.8 ps with the late changes, where sign-off reads +4.9 and +1.7 ps
+  on the same ends: the port budgets count from the mean clock arrival of
+  the session's registers, and the flat session counts the slices'
+  registers too (`doc/integration.rst`).
+- Of the mutants that survive sign-off's draw, five only change clock
+  gating (top 11, 21 and 99, slice 8 and 92). The specification says when
+  each clock gate must be open and when off (section Clock gating), and
+  `make bench` checks every gate against it on the RTL and catches all
+  five, each shown by applying the mutant by hand. Sign-off's own draw
+  cannot count them, because its design check refuses a bench that reaches
+  inside the design, so those checks stand behind a define that only
+  `make bench` sets. Slice mutant 9 is caught by the slice's own bench
+  (`tb/wse_slice_tb.sv`), which cuts a tile short with the next beat 0 in
+  every slot; the top's ports never do that, and at the release bars an
+  extra bench does not count, so it survives there. Slice mutant 98 cannot
+  be shown: a flush resets the activation FIFO's pointers, so the beat
+  pushed during it is always overwritten before any read.
+- Both revisions read version 0x01 in the ID register, so software cannot
+  tell them apart.
+- The SRAM model is typical only, so paths that touch the SRAMs and their
+  power are estimates; DRC runs on the windows that sign-off draws; the kit
+  has no LVS deck, so LVS traces metal and vias to the cells' pins.
 
 ## RTL freeze
 
