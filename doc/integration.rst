@@ -123,9 +123,13 @@ Layers and blockages
 
 The layer use comes from the sign-off limits and the power grid script of the
 top. Over each slice, two of every three M7 tracks carry routing obstructions
-in the top's own layout, and the slice's routed abstract leaves only every
-third M6 track open. Both stay inside the block
-and need nothing from you.
+in the top's own layout. The slice's routed abstract obstructs M6 only where
+the slice has metal of its own, on the slice's own tracks, with pieces less
+than a micron apart joined. Every third M6 track is therefore open over the
+whole slice, and so are the stretches of the slice's own M6 tracks that carry
+no metal. Each revision's top is laid out on the abstract written from that
+revision's own routed slice, so the changed top stands on the changed
+slice's LEF. All of this stays inside the block and needs nothing from you.
 
 Supply
 ------
@@ -361,11 +365,11 @@ at FF with the ports included, where sign-off reads +1.7 ps.
 Resets
 ------
 
-Both resets are active low. Each is asynchronous at its pin and enters a
-two-flop synchronizer in its own domain, and every flop behind it resets
-synchronously, so the clocks must run for the whole reset. Assertion and
-release each take two edges of the synchronizer. Hold ``scan_en`` low during
-reset, because a scan flop takes its scan input while ``scan_en`` is high.
+Both resets are active low. Each is asynchronous at its pin and is asserted
+and released through a two-flop synchronizer in its own domain, and every flop
+behind it resets synchronously, so the clocks must run for the whole reset.
+Hold ``scan_en`` low during reset, because a scan flop takes its scan input
+while ``scan_en`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +389,10 @@ reset, because a scan flop takes its scan input while ``scan_en`` is high.
      - both
 
 The figures are those of *Tarim-WSE specification*, section Clocks and
-resets. It sets no order between the two releases, and the project's reset
-check releases each on its own. While ``rst_n`` is low, ``d2dp_rx_ready``,
-``s_axis_act_tready``, ``m_axis_res_tvalid`` and every ``d2dp_crd_valid`` are
-low and no register access is acknowledged. While ``reg_rst_n`` is low,
-``csr_ack`` is low. Every register starts unknown at power-up, and the
+resets, which also gives the clock edges at which the outputs fall after a
+reset is asserted and what becomes of a register access across a core reset.
+It sets no order between the two releases, and the project's reset check
+releases each on its own. Every register starts unknown at power-up, and the
 four-state reset check of both final netlists shows every control output
 known after reset (runs s11 and t60).
 
@@ -432,9 +435,9 @@ asynchronous to ``clk``. An access is a four-phase handshake:
 Every path between ``clk`` and ``reg_clk`` is bounded to 740 ps with its hold
 check removed (*Timing constraints*, section Resets and crossings). Keep the
 same bounds, not clock groups, if you carry the crossings into the chiplet's
-constraints. An access that the register side has not seen acknowledged when
-a core reset begins is carried out once, after the reset. An access in flight
-when ``reg_rst_n`` alone is asserted may or may not have taken effect.
+constraints. The latency of an access is given in *Tarim-WSE interface*,
+section Register port, and its fate across a reset in *Tarim-WSE
+specification*, section Clocks and resets.
 
 Starting a job after a reset
 ----------------------------
@@ -467,7 +470,9 @@ stacks must hold their tiles until then. The order is:
 
 Tiles that arrive between a reset or abort and the next job start are
 accepted and discarded, and counted in ``DISCARDS``. An abort ends with the
-same round of grants as a reset.
+same round of grants as a reset. A vector load that began before the abort
+is discarded, so send the vector again once the ``ABORT`` write is
+acknowledged (*Tarim-WSE interface*, section Where requests meet).
 
 Scan
 ----
@@ -506,13 +511,19 @@ known after reset.
 
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate. The block has no separate test mode pin. Hold ``scan_en``
-high to shift and low in functional operation, where sign-off holds it at 0
-and its tree to every flop is not timed at 740 ps. Chain 39 shifts on
+high to shift and low in functional operation. Chain 39 shifts on
 ``reg_clk`` and takes ``scan_in[39]`` and ``scan_out[39]``, whose budgets
 count from ``reg_clk``. Shift through all 40 chains passes on both final
 netlists (runs s11 and t60). That check does not cover capture, shift at
 speed or the ``scan_en`` buffer tree, and no pattern set was generated, so fault
 coverage is not measured.
+
+No step times the setup of the ``scan_en`` tree after the clock tree is
+built, because the flow sets a setup false path from ``scan_en`` at its clock
+tree repair, keeping the hold from it, and sign-off holds ``scan_en`` at a
+constant in both modes. The tree's delay is therefore not checked against the
+5 ns shift period, so shift no faster than that and time the tree from
+``scan_en`` in the chiplet's own test timing.
 
 Revisions
 ---------

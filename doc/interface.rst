@@ -25,7 +25,8 @@ number 0 to 3, written into the name (``d2d0_rx_data`` to ``d2d3_rx_data``).
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous at the pin, asserted and
+       released through a synchronizer
    * - ``reg_clk``
      - in
      - 1
@@ -33,7 +34,8 @@ number 0 to 3, written into the name (``d2d0_rx_data`` to ``d2d3_rx_data``).
    * - ``reg_rst_n``
      - in
      - 1
-     - register port reset, active low, asynchronous assertion
+     - register port reset, active low, asynchronous at the pin, asserted
+       and released through a synchronizer
    * - ``d2dp_rx_valid``
      - in
      - 1
@@ -144,11 +146,17 @@ Receive stream
 
 A beat is taken in each cycle in which ``d2dp_rx_valid`` and
 ``d2dp_rx_ready`` are both high. ``d2dp_rx_ready`` does not wait for
-``d2dp_rx_valid``. It is low during ``rst_n`` and for the cycles after it in
-which the receive FIFO is not yet open, and low while stack p's receive FIFO
-is full, which happens only when the switch has not granted the stack its
-slice. After a reset the block discards beats until one with
-``d2dp_rx_first``.
+``d2dp_rx_valid``. It is low during ``rst_n`` (see *Tarim-WSE
+specification*, section Clocks and resets, for when it falls), and after
+``rst_n`` rises it rises at the fifth or sixth ``clk`` edge, with the grant of
+slot 0. It is also low while stack p's receive FIFO is full, which happens
+only when the switch has not granted the stack its slice. Beats outside any
+tile are dropped (*Tarim-WSE specification*, section Tile acceptance).
+
+The receive FIFO holds four beats, and a beat 0 that waits for its slice
+leaves it when the switch grants it. An error bit that a beat 0 causes is set
+within 8 ``clk`` cycles after that beat leaves its receive FIFO, and
+``ROW_BLOCK`` is set before the tile's credit returns.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -157,6 +165,14 @@ In one cycle a stack can receive one credit of each slice. A credit returned
 with ``d2dp_crd_init`` low follows a release. A credit with
 ``d2dp_crd_init`` high is one of the grants after a reset or an abort, and
 the stack takes it as the start of a new count for that slot.
+
+Register port
+~~~~~~~~~~~~~
+
+The handshake is given in *Tarim-WSE specification*, section Clocks and
+resets. Outside resets, the core carries out a register access by the fourth
+``clk`` edge after the first ``reg_clk`` edge at which ``csr_req`` is high,
+and ``csr_ack`` rises by the fourth ``reg_clk`` edge after that edge.
 
 Ports of the slice
 ------------------
@@ -317,8 +333,9 @@ no effect.
      - 0 ``RUNNING`` (a job has started and no abort followed), 1
        ``LOADED`` (the inactive buffer's load has ended), 2 ``ACTIVE_VALID``
        (the active buffer holds a load), 3 ``ABORTING``, 4 ``GRANTING``
-       (credit grants in progress), 8 to 11 ``SLICE_IDLE``, 12 ``RES_EMPTY``,
-       22:16 ``CBLOCKS`` of the running job
+       (credit grants in progress, and from ``rst_n`` on until the first of
+       them), 8 to 11 ``SLICE_IDLE``, 12 ``RES_EMPTY``, 22:16 ``CBLOCKS`` of
+       the last job started, 0 after ``rst_n``
    * - 0x0C
      - ``ERR_TILE``
      - W1C
@@ -337,7 +354,7 @@ no effect.
    * - 0x18 + 4s
      - ``HEAD0`` to ``HEAD3``
      - RO
-     - 15:0 head of slice s
+     - 15:0 head of slice s, 0 once tile 65,535 has started
 
 Where requests meet
 -------------------
@@ -362,12 +379,15 @@ An abort mid-tile
    See *Tarim-WSE specification*, section Abort.
 
 A register access across a core reset
-   An access whose acknowledge the register side has not seen when the
-   reset begins is carried out once, after the reset. An access already
-   acknowledged to the register side completes, and its effect is then
-   cleared by the reset like the rest of the core's state.
+   See *Tarim-WSE specification*, section Clocks and resets.
 
 An activation beat and a start in one cycle
    A start that is accepted while a load is in progress is refused only if
    ``REUSE`` is low. With ``REUSE`` high the load goes on into the inactive
    buffer.
+
+An activation load and an abort
+   A load whose first beat is taken before the abort lands is discarded up
+   to its ``tlast`` beat, and one whose first beat is taken after it is kept,
+   so a vector sent after the ``ABORT`` write is acknowledged is kept.
+   ``STATUS.LOADED`` after its ``tlast`` beat tells which.

@@ -176,7 +176,9 @@ Tile acceptance
 The top reads beat 0 of each tile and drops the tile whose slot is 14 or 15
 (error ``SLOT_RANGE``) or whose slot its stack does not own (error
 ``SLOT_OWNER``). While no job runs (from reset or abort to the next job
-start) the top accepts and discards every tile, counting it in ``DISCARDS``.
+start) the top accepts and discards every tile. A tile counts in ``DISCARDS``
+when its beat 0 is read while no job runs, so a tile cut short counts and the
+tile in progress at an abort does not.
 
 The slice drops a tile whose slot is held (error ``SLOT_HELD``), whose
 sequence number is below the head (error ``SEQ_BELOW``), or whose sequence
@@ -185,15 +187,17 @@ checks are made in this order and only the first that matches is flagged. A
 slot is held from beat 0 of its tile until its release. A tile becomes valid
 when its beat 35 has been written. A beat 0 that arrives before beat 35 of the
 tile in progress on that stack cuts that tile short. The short tile is
-dropped with error ``FRAMING`` and the new tile is taken.
+dropped with error ``FRAMING`` and the new tile is taken. A tile that the top
+dropped can still be cut short, and ``FRAMING`` is then set as well.
 
 A dropped tile's credit is not returned. Its number never arrives, so the host
 ends that job with an abort. A slot whose tile is cut short or dropped after
 beat 0 is freed without a release.
 
-Beats outside any tile (after a reset, before the first beat 0) are dropped
-without an error. The slot checks and ``FRAMING`` apply only to tiles whose
-beat 0 arrives while a job runs.
+Beats outside any tile (after a reset before the first beat 0, or after a
+tile's beat 35 before the next beat 0) are dropped without an error. The slot
+checks and ``FRAMING`` apply only to tiles whose beat 0 arrives while a job
+runs.
 
 Head, start and release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +268,9 @@ that loses to a write waits one cycle. The next tile's two scale words are
 read in cycles in which their group is free.
 
 A slice with no input traffic computes a tile in 32 cycles. A slice that
-receives a tile every 36 cycles computes each in at most 36.
+receives a tile every 36 cycles computes each in at most 36, counted from one
+release to the next. Where writes of arriving tiles meet the reads of a
+backlog, or input comes with gaps, single releases can be further apart.
 
 Activation path
 ~~~~~~~~~~~~~~~
@@ -288,7 +294,8 @@ The activation store has two buffers, active and inactive. A load writes
 ``tlast`` ends the load. From then until a start swaps the buffers, or an
 abort discards the load, ``s_axis_act_tready`` is low. A beat after the 512th
 without ``tlast`` is accepted and discarded, and sets error ``ACT_OVERRUN``.
-Its ``tlast`` still ends the load.
+Its ``tlast`` still ends the load. Beats that an abort drops (see Abort)
+belong to no load.
 
 A write of ``CTRL`` with ``START`` starts a job with C from ``CTRL.CBLOCKS``.
 With ``REUSE`` low it swaps the buffers, and with ``REUSE`` high it keeps the
@@ -297,7 +304,9 @@ all of these hold: every slice is idle with an empty ROB and no result in its
 drain, the result assembly is empty, no abort or credit grant is in progress,
 C is 1 to 64, and a load has ended (``REUSE`` low) or the active buffer was
 loaded before (``REUSE`` high). A start restarts every slice's head, column
-block count and activation stream.
+block count and activation stream. A job with C column blocks reads the first
+8C beats of the active buffer, and those past the end of its load are
+undefined.
 
 Abort
 ~~~~~
@@ -307,7 +316,16 @@ write) does the following, in order:
 
 1. The receive paths stop forwarding tiles, drop a tile in progress, and
    accept and discard every beat until the next job start.
-2. The inactive buffer's load is discarded and ``s_axis_act_tready`` rises.
+2. The inactive buffer's load is discarded, and ``s_axis_act_tready`` rises
+   if the load had ended. A load that is still in progress when the abort
+   lands, because a beat has been taken since the last ``tlast``, start swap
+   or abort, or a beat without ``tlast`` is taken in the abort's own cycle, is
+   dropped up to and including its ``tlast`` beat. Its remaining beats are
+   accepted with ``s_axis_act_tready`` high, are not written and set no
+   ``ACT_OVERRUN``, also when the vector unit pauses, when a start with
+   ``REUSE`` high comes in the meantime, or when the load is past its 512th
+   beat. The beat after that ``tlast`` begins a new load. ``rst_n`` clears
+   the drop.
 3. Each slice starts no further tile. A tile that has started finishes all its
    row reads. If it is the last tile of a row block, its packet is sent whole,
    with ``tlast``. Partial row sums are discarded.
@@ -315,7 +333,10 @@ write) does the following, in order:
    flushes its activation FIFO and shadow register. Activation beats that
    arrive during the abort are dropped and return no credit.
 5. Releases from the abort write on return no credit. Once every slice is
-   clear, every credit is granted again with ``d2dp_crd_init``.
+   clear, every credit is granted again with ``d2dp_crd_init``. A slice is
+   clear once the rows of its started tile have left the pipeline. Results
+   still in its drain or at ``m_axis_res`` leave afterwards, and the grants do
+   not wait for them.
 
 ``STATUS.ABORTING`` is high from the write until the last grant. A write of
 ``ABORT`` while ``ABORTING`` is high has no effect. An abort during the grants
@@ -359,9 +380,13 @@ Clock gating).
      - the longer of the two
      - both
 
-While ``rst_n`` is low, ``d2dp_rx_ready``, ``s_axis_act_tready``,
-``m_axis_res_tvalid`` and every ``d2dp_crd_valid`` are low, and no register
-access is acknowledged. While ``reg_rst_n`` is low, ``csr_ack`` is low.
+Assertion also passes through the synchronizer. ``d2dp_rx_ready``,
+``s_axis_act_tready``, ``m_axis_res_tvalid`` and every ``d2dp_crd_valid`` are
+low from the fourth or fifth ``clk`` edge after ``rst_n`` falls to the end of
+the reset, and ``csr_ack`` is low from the third or fourth ``reg_clk`` edge
+after ``reg_rst_n`` falls. A beat, credit or result that passes before then
+is lost with the state that the reset clears. Both clocks must run for the
+whole reset.
 
 The register port is a four-phase handshake. The register side passes a
 request level to the core through a two-flop synchronizer, with address, data
@@ -369,11 +394,12 @@ and direction held stable, waits for the core's acknowledge level, drops the
 request, raises ``csr_ack`` with the read data, and holds ``csr_ack`` until
 ``csr_req`` falls and the core's acknowledge has fallen. An access whose
 acknowledge the register side has not seen when a core reset begins is carried
-out once, after the reset. An access that the core acknowledged in the last
-cycles before a core reset can still be acknowledged in the first ``reg_clk``
-cycles of the reset, because the acknowledge level is already in the
-register side's synchronizer. An access in flight when ``reg_rst_n`` alone is
-asserted may or may not have taken effect.
+out once, after the reset. ``csr_ack`` can still rise up to the fourth
+``reg_clk`` edge after ``rst_n`` falls, for an access that the core carried
+out before the reset reached it, and the reset then clears its effect. A
+later ``csr_ack`` belongs to an access carried out after the reset. An access
+in flight when ``reg_rst_n`` alone is asserted may or may not have taken
+effect.
 
 Clock gating
 ------------
@@ -484,8 +510,8 @@ its registers load.
      - 2, one per buffer
      - write data of the buffer's SRAMs
      - an ``s_axis_act`` beat is written into that buffer, which is the
-       inactive one; never for a beat after the 512th, nor in the cycle of
-       an abort
+       inactive one; never for a beat after the 512th, in the cycle of an
+       abort, or for a beat of a load that an abort drops (Abort, step 2)
    * - activation read
      - 8, one per SRAM
      - the SRAM's read data

@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a9c4006..08f1c74 100644
+index 8bbbdf4..c99f172 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -70,8 +70,9 @@ Numerics

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fbdc86d..c564b35 100644
+index 78a894d..1a4b1ae 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -343,9 +343,10 @@ Where requests meet
+@@ -360,9 +360,10 @@ Where requests meet
  -------------------
  
  Two stacks for one slice
@@ -17,12 +17,12 @@ index fbdc86d..c564b35 100644
  A release and a grant in one cycle
     Releases that follow an abort return no credit, so a grant and a normal
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a9c4006..498d9a7 100644
+index 8bbbdf4..af90c74 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -195,6 +195,52 @@ Beats outside any tile (after a reset, before the first beat 0) are dropped
- without an error. The slot checks and ``FRAMING`` apply only to tiles whose
- beat 0 arrives while a job runs.
+@@ -199,6 +199,52 @@ tile's beat 35 before the next beat 0) are dropped without an error. The slot
+ checks and ``FRAMING`` apply only to tiles whose beat 0 arrives while a job
+ runs.
  
 +Arbitration
 +~~~~~~~~~~~
