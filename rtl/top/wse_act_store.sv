@@ -32,11 +32,28 @@ module wse_act_store (
   logic [9:0] load_count;
   logic [9:0] count_on_accept;
   logic       loaded_next;
+  logic       dropping;
+  logic       dropping_next;
 
   assign swap        = job_start & !job_reuse;
   assign accept      = s_axis_act_tvalid & s_axis_act_tready;
-  assign write_beat  = accept & !load_count[9] & !job_abort;
-  assign loaded_next = !job_abort & !swap & (loaded | (accept & s_axis_act_tlast));
+  assign write_beat  = accept & !load_count[9] & !job_abort & !dropping;
+  assign loaded_next = !job_abort & !swap & (loaded | (accept & s_axis_act_tlast & !dropping));
+
+  // A load is in progress when a beat has been taken since the last tlast,
+  // start swap or abort (load_count is not zero), or when a beat without
+  // tlast is taken in the abort's own cycle. An abort then drops the rest of
+  // that load: every beat up to and including its tlast beat is taken and
+  // not written, and the beat after it begins a new load.
+  always_comb begin
+    if (job_abort) begin
+      dropping_next = (dropping | (load_count != 10'd0) | accept) & !(accept & s_axis_act_tlast);
+    end else if (accept & s_axis_act_tlast) begin
+      dropping_next = 1'b0;
+    end else begin
+      dropping_next = dropping;
+    end
+  end
 
   // Prepare the count of an accepted beat, so that the late accept only loads it
   always_comb begin
@@ -67,15 +84,17 @@ module wse_act_store (
       load_count        <= 10'd0;
       s_axis_act_tready <= 1'b0;
       err_overrun       <= 1'b0;
+      dropping          <= 1'b0;
     end else begin
       loaded            <= loaded_next;
       s_axis_act_tready <= !loaded_next;
       err_overrun       <= accept & load_count[9] & !job_abort;
+      dropping          <= dropping_next;
       if (swap) begin
         active       <= !active;
         active_valid <= 1'b1;
       end
-      if (job_abort || swap) begin
+      if (job_abort || swap || dropping) begin
         load_count <= 10'd0;
       end else if (accept) begin
         load_count <= count_on_accept;
