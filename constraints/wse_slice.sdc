@@ -116,6 +116,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # Scan enable
 # Give scan_en a fifth of the period in every mode. It reaches every flop and
-# clock gate, and sign-off holds it in both modes, so only the flow times it.
+# clock gate. Sign-off holds it at a constant in both modes and times no path
+# from it; the flow times its setup only until the clock tree is built (the
+# clock tree repair sets a setup false path from it) and its hold to the end.
 set_input_delay {*}$core_edge -max [expr {0.2 * $period}] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
