@@ -490,13 +490,16 @@ module wse_tb;
     expect_register(ADDR_STATUS, 32'h007F_1F19, {9'h0, 7'(job.cblocks), 16'h1F01}, {what, ": STATUS"});
   endtask
 
-  // Abort, and wait for the grants that follow
-  task automatic abort_job(input string what);
-    if (!u_act.idle()) begin
+  // Abort, and wait for the grants that follow. The vector unit stops first
+  // unless it is to stream on across the write.
+  task automatic abort_job(input string what, input bit keep_stream = 0);
+    bit pending;
+    if (!keep_stream && !u_act.idle()) begin
       u_act.cancel();
       wait_cycles(2);
     end
     scoreboard.abort_issued();
+    pending = act_model.release_pending;
     act_model.release_pending = 1;
 
     // Stop new tiles first, or one could spend a credit that the abort grants again
@@ -511,11 +514,20 @@ module wse_tb;
           @(posedge clk);
         end
         scoreboard.abort_reach_cycle = cycle + WRITE_REACH;
+
+        // Cut a load in progress before the abort can land, so that every
+        // beat taken from here on belongs to the dropped part
+        if (keep_stream) begin
+          @(negedge clk);
+          act_model.abort();
+        end
       end
     join
     scoreboard.abort_acknowledged();
-    act_model.abort();
-    act_model.release_pending = 0;
+    if (!keep_stream) begin
+      act_model.abort();
+    end
+    act_model.release_pending = pending;
     wait_grants(what);
     wait_cycles(4);
     expect_register(ADDR_STATUS, 32'h0000_0F19, 32'h0000_0F00, {what, ": STATUS after the abort"});

@@ -59,6 +59,11 @@ module wse_tb_act_source (
       fail("s_axis_act_tready high after the load ended and before a start or abort");
     end
 
+    // Take the rest of a cut load without a stall
+    if (core_reset_acted && rst_n && act_model.dropping && tready !== 1'b1) begin
+      fail("s_axis_act_tready low while the rest of a load cut by an abort is taken");
+    end
+
     // Record an accepted beat
     taken = tvalid && tready === 1'b1;
     if (taken) begin

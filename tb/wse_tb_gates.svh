@@ -163,12 +163,38 @@ module wse_tb_gates (
   end
 
   // Activation store: load, SRAM reads and the four streams
+  logic act_accept;
+  logic act_load_open;
+  logic act_load_cut;
+
+  assign act_accept = wse_tb.dut.u_act_store.s_axis_act_tvalid && wse_tb.dut.u_act_store.s_axis_act_tready;
+
+  // Follow the load from the store's ports. An abort that meets a load in
+  // progress, or a beat without tlast in its own cycle, cuts it, and the
+  // beats up to its tlast are taken with no write.
+  always @(posedge clk) begin
+    if (!wse_tb.dut.u_act_store.rst_n) begin
+      act_load_open <= 1'b0;
+      act_load_cut  <= 1'b0;
+    end else if (wse_tb.dut.u_act_store.job_abort) begin
+      act_load_open <= 1'b0;
+      act_load_cut  <= (act_load_cut || act_load_open || act_accept)
+                       && !(act_accept && wse_tb.dut.u_act_store.s_axis_act_tlast);
+    end else if (act_accept && wse_tb.dut.u_act_store.s_axis_act_tlast) begin
+      act_load_open <= 1'b0;
+      act_load_cut  <= 1'b0;
+    end else if (wse_tb.dut.u_act_store.job_start && !wse_tb.dut.u_act_store.job_reuse) begin
+      act_load_open <= 1'b0;
+    end else if (act_accept && !act_load_cut) begin
+      act_load_open <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_write
     logic write;
 
-    assign write = wse_tb.dut.u_act_store.s_axis_act_tvalid && wse_tb.dut.u_act_store.s_axis_act_tready
-                   && !wse_tb.dut.u_act_store.load_count[9] && !wse_tb.dut.u_act_store.job_abort
-                   && wse_tb.dut.u_act_store.write_buffer[b];
+    assign write = act_accept && !act_load_cut && !wse_tb.dut.u_act_store.load_count[9]
+                   && !wse_tb.dut.u_act_store.job_abort && wse_tb.dut.u_act_store.write_buffer[b];
 
     wse_tb_gate_check u_write (
       .clk        (clk),

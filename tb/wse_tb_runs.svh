@@ -41,6 +41,7 @@
       "csr_reset": run_csr_reset();
       "numerics": run_numerics();
       "protocol": run_protocol();
+      "abort_load": run_abort_load();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -885,6 +886,300 @@
     if (scoreboard.packets[3] != 1 || !scoreboard.packets_whole()) begin
       fail("abort during a last tile: its packet did not come out whole");
     end
+  endtask
+
+  // Activation loads cut by an abort. The rest of a cut load is taken and
+  // dropped up to its tlast, and the vector after it is the load. Each case
+  // starts from the load state that the one before left, so the run stops
+  // at the first case that fails.
+  task automatic run_abort_load();
+    wse_job job;
+    int counts [SLICES];
+    note("abort_load: job on a first vector, C = 1");
+    act_gap_percent = 0;
+    load_vector(16, DATA_TYPICAL);
+    start_job(1, 1'b0, job);
+    counts = '{2, 2, 2, 2};
+    queue_random_job(job, counts, 100, DATA_TYPICAL);
+    wait_job_done(3000, "abort_load: first job");
+    check_job_end(job, "abort_load: first job");
+
+    cut_during_job();
+    if (error_count == 0) begin
+      cut_between_jobs();
+    end
+    if (error_count == 0) begin
+      cut_past_overrun();
+    end
+    if (error_count == 0) begin
+      cut_after_overrun();
+    end
+    if (error_count == 0) begin
+      cut_then_reset();
+    end
+    if (error_count == 0) begin
+      load_meets_abort();
+    end
+    note($sformatf("abort_load: %0d beats of cut loads dropped", act_model.dropped_beats));
+  endtask
+
+  logic [255:0] cut_vector [$];
+
+  // Offer beats first to first + count - 1 of a vector
+  task automatic offer_beats(input logic [255:0] vector [$], input int first, input int count, input bit with_last);
+    logic [255:0] part [$];
+    for (int i = first; i < first + count; i++) begin
+      part.push_back(vector[i]);
+    end
+    u_act.queue_load(part, with_last);
+  endtask
+
+  task automatic wait_accepted(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (u_act.accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("%s: %0d of %0d beats accepted after 4000 cycles", what, u_act.accepted, count));
+        return;
+      end
+    end
+  endtask
+
+  // Read LOADED low before the cut load's tlast, then send it
+  task automatic end_cut_load(input string what);
+    expect_register(ADDR_STATUS, 32'h0000_000A, 32'h0, {what, ": STATUS before the cut load's tlast"});
+    offer_beats(cut_vector, cut_vector.size() - 1, 1, 1'b1);
+    wait_load({what, ": cut load's tlast"});
+    check_cut_dropped(what);
+  endtask
+
+  task automatic check_cut_dropped(input string what);
+    if (act_model.dropping) begin
+      fail($sformatf("bench: %s: the cut load's tlast was not seen", what));
+    end
+    expect_register(ADDR_STATUS, 32'h0000_0002, 32'h0, {what, ": LOADED after the cut load's tlast"});
+    expect_register(ADDR_ERR_JOB, 32'hFFFF_FFFF, 32'h0, {what, ": ERR_JOB after the dropped beats"});
+    expect_register(ADDR_ERR_TILE, 32'hFFFF_FFFF, 32'h0, {what, ": ERR_TILE after the dropped beats"});
+  endtask
+
+  // Load a new vector, which LOADED reports only after its tlast
+  task automatic load_after_cut(input int beats, input string what);
+    logic [255:0] vector [$];
+    make_vector(beats, DATA_TYPICAL, vector);
+    offer_beats(vector, 0, beats - 1, 1'b0);
+    wait_load({what, ": new vector"});
+    expect_register(ADDR_STATUS, 32'h0000_0002, 32'h0, {what, ": LOADED before the new vector's tlast"});
+    offer_beats(vector, beats - 1, 1, 1'b1);
+    wait_load({what, ": new vector's tlast"});
+    expect_register(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, {what, ": LOADED after the new vector's tlast"});
+  endtask
+
+  // Swap the new vector in and run one row block on each slice
+  task automatic job_on_new_vector(input int cblocks, input string what);
+    wse_job job;
+    int counts [SLICES];
+    start_job(cblocks, 1'b0, job);
+    counts = '{cblocks, cblocks, cblocks, cblocks};
+    queue_random_job(job, counts, 500, DATA_TYPICAL);
+    wait_job_done(3000, {what, ": job on the new vector"});
+    check_job_end(job, {what, ": job on the new vector"});
+  endtask
+
+  // Mid-load, as a job with REUSE runs, with the vector unit streaming on
+  // across the write
+  task automatic cut_during_job();
+    wse_job job;
+    int counts [SLICES];
+    int base;
+    string what;
+    what = "abort_load: mid-load during a job";
+    note("abort_load: abort after beat 85 of 147 during a job with REUSE, streaming on");
+    start_job(1, 1'b1, job);
+    counts = '{8, 8, 8, 8};
+    queue_random_job(job, counts, 200, DATA_TYPICAL);
+    make_vector(147, DATA_TYPICAL, cut_vector);
+    base = u_act.accepted;
+    offer_beats(cut_vector, 0, 146, 1'b0);
+    wait_accepted(base + 86, what);
+    abort_job(what, 1'b1);
+    wait_load(what);
+    wait_stacks_idle(1000, what);
+    end_cut_load(what);
+    load_after_cut(16, what);
+    job_on_new_vector(1, what);
+  endtask
+
+  // Early in a load between jobs, with the vector unit paused across the
+  // write. A job with REUSE starts before the rest of the load comes, and is
+  // aborted in turn while the vector unit pauses again. More than 512 beats
+  // follow that second abort, and the new vector is loaded during the next
+  // job with REUSE.
+  task automatic cut_between_jobs();
+    wse_job job;
+    int counts [SLICES];
+    string what;
+    what = "abort_load: early load paused across the write";
+    note("abort_load: abort after beat 2 of 600 between jobs, paused, then a start with REUSE");
+    make_vector(600, DATA_TYPICAL, cut_vector);
+    offer_beats(cut_vector, 0, 3, 1'b0);
+    wait_load(what);
+    abort_job(what, 1'b1);
+    start_job(1, 1'b1, job);
+    counts = '{8, 8, 8, 8};
+    queue_random_job(job, counts, 300, DATA_TYPICAL);
+    offer_beats(cut_vector, 3, 20, 1'b0);
+    wait_load(what);
+
+    note("abort_load: a second abort after beat 22, paused, then 577 beats to the tlast");
+    abort_job({what, ", second abort"}, 1'b1);
+    wait_stacks_idle(1000, what);
+    start_job(1, 1'b1, job);
+    queue_random_job(job, counts, 400, DATA_TYPICAL);
+    offer_beats(cut_vector, 23, 576, 1'b0);
+    wait_load(what);
+    end_cut_load(what);
+    load_after_cut(24, what);
+    wait_job_done(3000, {what, ": job with REUSE"});
+    check_job_end(job, {what, ": job with REUSE"});
+    job_on_new_vector(3, what);
+  endtask
+
+  // The abort lands before the 512th beat and the dropped beats run past
+  // it, streaming on to the tlast
+  task automatic cut_past_overrun();
+    int base;
+    string what;
+    what = "abort_load: dropped beats past the 512th";
+    note("abort_load: abort after beat 479 of 560, streaming on to the tlast");
+    make_vector(560, DATA_TYPICAL, cut_vector);
+    base = u_act.accepted;
+    offer_beats(cut_vector, 0, 560, 1'b1);
+    wait_accepted(base + 480, what);
+    abort_job(what, 1'b1);
+    wait_load(what);
+    check_cut_dropped(what);
+    load_after_cut(8, what);
+    job_on_new_vector(1, what);
+  endtask
+
+  // A load past its 512th beat has set ACT_OVERRUN when the abort comes,
+  // and the bit is cleared before the rest of the load
+  task automatic cut_after_overrun();
+    string what;
+    what = "abort_load: load past its 512th beat paused across the write";
+    note("abort_load: abort after beat 519 of 560, paused, ACT_OVERRUN cleared before the rest");
+    make_vector(560, DATA_TYPICAL, cut_vector);
+    offer_beats(cut_vector, 0, 520, 1'b0);
+    wait_load(what);
+    expect_register(ADDR_ERR_JOB, 32'hFFFF_FFFF, 32'h1 << JOB_ACT_OVERRUN, {what, ": ACT_OVERRUN of the 513th to 520th beats"});
+    abort_job(what, 1'b1);
+    csr_write(ADDR_ERR_JOB, 32'h1 << JOB_ACT_OVERRUN);
+    offer_beats(cut_vector, 520, 39, 1'b0);
+    wait_load(what);
+    end_cut_load(what);
+    load_after_cut(16, what);
+    job_on_new_vector(2, what);
+  endtask
+
+  // A core reset in the middle of a drop ends it
+  task automatic cut_then_reset();
+    string what;
+    what = "abort_load: core reset during a drop";
+    note("abort_load: abort after beat 39 of 64, paused, then a core reset ten beats later");
+    make_vector(64, DATA_TYPICAL, cut_vector);
+    offer_beats(cut_vector, 0, 40, 1'b0);
+    wait_load(what);
+    abort_job(what, 1'b1);
+    offer_beats(cut_vector, 40, 10, 1'b0);
+    wait_load(what);
+    core_reset(16);
+    wait_grants(what);
+    load_after_cut(8, what);
+    job_on_new_vector(1, what);
+  endtask
+
+  // Vectors begun as the abort lands, a number of clk cycles after csr_req
+  // rises. One whose first beat is taken before the abort lands, or in its
+  // cycle, is dropped whole, one begun after it is kept, and LOADED after its
+  // tlast tells which. The first 16-beat vector kept is checked by a job.
+  // After each 2-beat vector dropped, whose tlast can meet the abort, the
+  // next vector must be kept.
+  task automatic load_meets_abort();
+    string outcome;
+    bit checked;
+    note($sformatf("abort_load: 16-beat vectors begun 0 to 8 and %0d cycles after csr_req of the ABORT write",
+                   WRITE_REACH));
+    outcome = "";
+    checked = 0;
+    for (int i = 0; i < 10; i++) begin
+      int offset;
+      bit kept;
+      string what;
+      offset = (i < 9) ? i : WRITE_REACH;
+      what = $sformatf("abort_load: 16-beat vector begun %0d cycles after csr_req", offset);
+      vector_meets_abort(16, offset, what, kept);
+      outcome = {outcome, kept ? " kept" : " dropped"};
+      if (offset == 0 && kept) begin
+        fail($sformatf("%s: kept, though its first beat was taken before the abort could land", what));
+      end
+      if (offset == WRITE_REACH && !kept) begin
+        fail($sformatf("%s: dropped, though the abort had reached the block before its first beat", what));
+      end
+      if (kept && !checked) begin
+        checked = 1;
+        job_on_new_vector(2, what);
+      end else if (kept) begin
+        abort_job({what, ", discarded"});
+      end
+    end
+    note($sformatf("abort_load: the 16-beat vectors were%s", outcome));
+
+    note("abort_load: 2-beat vectors begun 0 to 6 cycles after csr_req of the ABORT write");
+    outcome = "";
+    for (int offset = 0; offset < 7; offset++) begin
+      bit kept;
+      string what;
+      what = $sformatf("abort_load: 2-beat vector begun %0d cycles after csr_req", offset);
+      vector_meets_abort(2, offset, what, kept);
+      outcome = {outcome, kept ? " kept" : " dropped"};
+      if (!kept) begin
+        load_after_cut(8, what);
+      end
+      abort_job({what, ", discarded"});
+    end
+    note($sformatf("abort_load: the 2-beat vectors were%s", outcome));
+    expect_register(ADDR_ERR_JOB, 32'hFFFF_FFFF, 32'h0, "abort_load: ERR_JOB after the vectors begun near the abort");
+    expect_register(ADDR_ERR_TILE, 32'hFFFF_FFFF, 32'h0, "abort_load: ERR_TILE after the vectors begun near the abort");
+  endtask
+
+  // Write ABORT and begin a vector a number of cycles after csr_req rises
+  task automatic vector_meets_abort(input int beats, input int offset, input string what, output bit kept);
+    logic [255:0] vector [$];
+    logic [31:0] status;
+    make_vector(beats, DATA_TYPICAL, vector);
+
+    // Hold the interlock check until LOADED tells whether the vector was kept
+    act_model.release_pending = 1;
+    fork
+      abort_job(what, 1'b1);
+      begin
+        while (csr_req !== 1'b1) begin
+          @(posedge clk);
+        end
+        repeat (offset) @(posedge clk);
+        @(negedge clk);
+        u_act.queue_load(vector, 1'b1);
+      end
+    join
+    wait_load(what);
+    csr_read(ADDR_STATUS, status);
+    kept = status[1];
+    if (!kept) begin
+      act_model.discard();
+    end
+    act_model.release_pending = 0;
   endtask
 
   // Results held back for 1,000 cycles at C = 1

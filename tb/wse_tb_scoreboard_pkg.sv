@@ -17,9 +17,12 @@ package wse_tb_scoreboard_pkg;
     bit release_pending;
     int load_count;
     int overrun_beats;
+    bit dropping;
+    int dropped_beats;
 
     function new();
       active = 0;
+      dropped_beats = 0;
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < ACT_BEATS; i++) begin
           buffer[b][i] = '0;
@@ -35,6 +38,7 @@ package wse_tb_scoreboard_pkg;
       release_pending = 0;
       load_count = 0;
       overrun_beats = 0;
+      dropping = 0;
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < ACT_BEATS; i++) begin
           known[b][i] = 0;
@@ -44,6 +48,11 @@ package wse_tb_scoreboard_pkg;
 
     // Record one accepted s_axis_act beat
     function void take_beat(logic [255:0] data, bit last);
+      if (dropping) begin
+        dropped_beats++;
+        dropping = !last;
+        return;
+      end
       if (loaded) begin
         fail("s_axis_act beat accepted after the load had ended and before a start or abort");
       end
@@ -70,9 +79,28 @@ package wse_tb_scoreboard_pkg;
       loaded = 0;
     endfunction
 
+    // A load in progress is cut, and its beats up to tlast are dropped. The
+    // beats that reached the buffer before the abort landed are not known.
     function void abort();
+      if (load_count != 0) begin
+        dropping = 1;
+        forget_inactive();
+      end
       loaded = 0;
       load_count = 0;
+    endfunction
+
+    // A load that the block dropped whole
+    function void discard();
+      forget_inactive();
+      loaded = 0;
+      load_count = 0;
+    endfunction
+
+    function void forget_inactive();
+      for (int i = 0; i < ACT_BEATS; i++) begin
+        known[1 - active][i] = 0;
+      end
     endfunction
 
     // Activations 128b to 128b+127 of the active buffer
