@@ -387,7 +387,8 @@ An activation beat and a start in one cycle
    buffer.
 
 An activation load and an abort
-   A load whose first beat is taken before the abort lands is discarded up
-   to its ``tlast`` beat, and one whose first beat is taken after it is kept,
+   A load whose first beat is taken before the abort lands, or in the cycle
+   that it lands, is discarded up to its ``tlast`` beat, and one whose first
+   beat is taken after it is kept,
    so a vector sent after the ``ABORT`` write is acknowledged is kept.
    ``STATUS.LOADED`` after its ``tlast`` beat tells which.

@@ -324,8 +324,8 @@ write) does the following, in order:
    accepted with ``s_axis_act_tready`` high, are not written and set no
    ``ACT_OVERRUN``, also when the vector unit pauses, when a start with
    ``REUSE`` high comes in the meantime, or when the load is past its 512th
-   beat. The beat after that ``tlast`` begins a new load. ``rst_n`` clears
-   the drop.
+   beat. A further abort during the drop does not end it. The beat after
+   that ``tlast`` begins a new load. ``rst_n`` clears the drop.
 3. Each slice starts no further tile. A tile that has started finishes all its
    row reads. If it is the last tile of a row block, its packet is sent whole,
    with ``tlast``. Partial row sums are discarded.
