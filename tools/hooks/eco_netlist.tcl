@@ -41,3 +41,12 @@ proc eco_hold_round {} {
   puts "eco stage: hold repaired and routed, $result"
   global_route -end_incremental
 }
+
+# Repair setup alone, to a margin, and route the repairs in detail
+proc eco_setup_round {margin} {
+  follow_edits
+  repair_timing -setup -setup_margin $margin
+  set result [follow_edits -detailed]
+  puts "eco stage: setup repaired and routed, $result"
+  global_route -end_incremental
+}
