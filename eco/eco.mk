@@ -50,11 +50,14 @@ ECO_MACRO_LIBS_wse = $(ECO_SLICE_VIEWS)/wse_slice_slow.lib
 ECO_LEFS_wse = $(ECO_SLICE_VIEWS)/wse_slice.lef
 # The top's change is timed on the changed slice's views
 ECO_SLICE_VIEWS ?= $(BUILD)/eco/slice_rne/final
-# The top was closed on sign-off's extraction, so its change is repaired on
-# it too, and its last late paths get SLVT twins there (setup and hold
-# margins in ps; the hold margin holds in both modes)
-ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS) ECO_REFERENCE_ROUNDS=2 \
-  ECO_TWIN_SETUP_MARGIN=5 ECO_TWIN_HOLD_MARGIN=3 ECO_VT_TWINS_TCL=$(PROJECT_DIR)/flow/scripts/eco_vt_twins.tcl
+# The top takes the changed slice's abstract first. It was closed on
+# sign-off's extraction, so its change is repaired on it too, and its last
+# late paths get SLVT twins there (setup and hold margins in ps; the hold
+# margin holds in both modes). A last setup repair takes the ends that the
+# twins leave under ECO_LAST_SETUP_MARGIN ps.
+ECO_FLOW_ARGS_wse = SLICE_VIEWS=$(ECO_SLICE_VIEWS) ECO_SLICE_LEF=$(ECO_SLICE_VIEWS)/wse_slice.lef ECO_REFERENCE_ROUNDS=2 \
+  ECO_TWIN_SETUP_MARGIN=5 ECO_TWIN_HOLD_MARGIN=3 ECO_VT_TWINS_TCL=$(PROJECT_DIR)/flow/scripts/eco_vt_twins.tcl \
+  ECO_LAST_SETUP_MARGIN=2
 
 .PHONY: eco-synth eco-layout eco-final eco-abstract eco-abstract-corner eco-slice eco-top eco-equivalence-slice eco-equivalence-top
 
@@ -104,15 +107,15 @@ eco-final:
 	  $(REFERENCE_EXTRACTOR) -threads $(THREADS) -exit flow/scripts/reference_extract.tcl \
 	  > $(ECO_BUILD)/final/spef.log 2>&1 && grep "reference extraction:" $(ECO_BUILD)/final/spef.log
 
-# The changed slice's timing views, each corner in a session of its own;
-# pins and outline are frozen, so its LEF is the base's
+# The changed slice's views: timing views each corner in a session of its
+# own, and the LEF that the slow corner's session writes from the changed
+# slice's routed metal
 eco-abstract:
 	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory eco-abstract-corner ECO=$(ECO) ABSTRACT_CORNER=$$corner || exit 1; \
 	done
 	cp $(ECO_RESULTS)/wse_slice_slow.lib $(ECO_RESULTS)/wse_slice_typical.lib $(ECO_RESULTS)/wse_slice_fast.lib \
-	  $(ECO_BUILD)/final/
-	cp $(BUILD)/wse_slice/final/wse_slice.lef $(ECO_BUILD)/final/
+	  $(ECO_RESULTS)/wse_slice.lef $(ECO_BUILD)/final/
 
 eco-abstract-corner:
 	$(call orfs,wse_slice,run FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_CORNER),$(SLICE_SDC))

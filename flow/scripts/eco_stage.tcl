@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take the changed slice's abstract, where the change has one
+if {[info exists ::env(ECO_SLICE_LEF)] && $::env(ECO_SLICE_LEF) ne ""} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_slice_views.tcl
+}
+
 # Record every placed cell of the base
 set base_place [dict create]
 set base_status [dict create]
@@ -34,6 +39,17 @@ if {[info exists ::env(ECO_RECTIFY_TCL)] && $::env(ECO_RECTIFY_TCL) ne ""} {
 source $::env(ECO_NETLIST_TCL)
 eco_open_session
 eco_take_netlist $::env(ECO_SCAN_NETLIST)
+
+# Take up the wires that the changed slice's metal touches, so that they are
+# routed with the change
+if {[info exists ::eco_slice_view_nets]} {
+  foreach name $::eco_slice_view_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # Follow a clock pin back through buffers to the gate or port at its root
 proc clock_root {iterm} {
@@ -166,6 +182,34 @@ if {$rounds > 0} {
 # move no cell and no wire
 if {[info exists ::env(ECO_TWIN_SETUP_MARGIN)] && $::env(ECO_TWIN_SETUP_MARGIN) ne ""} {
   source $::env(ECO_VT_TWINS_TCL)
+}
+
+# Repair the ends that the swaps leave under the margin on the same reading,
+# route the repairs and read sign-off's extraction again, until no end
+# misses setup. Routing the resized cells costs some of what the repair
+# reckoned, so a round can leave an end that the next one takes.
+if {[info exists ::env(ECO_LAST_SETUP_MARGIN)] && $::env(ECO_LAST_SETUP_MARGIN) ne ""} {
+  for {set round 1} {$round <= 3 && [sta::worst_slack -max] < 0} {incr round} {
+    eco_setup_round $::env(ECO_LAST_SETUP_MARGIN)
+    eco_reference_extraction final$round
+  }
+}
+
+# Check that no wire touches the changed slice's metal and that every net
+# taken up was routed again
+if {[info exists ::eco_slice_view_nets]} {
+  set unrouted 0
+  foreach name $::eco_slice_view_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set left [llength [slice_view_conflicts]]
+  puts "eco stage: $left nets touch the changed slice's metal, $unrouted of those taken up are not routed"
+  if {$left > 0 || $unrouted > 0} {
+    utl::error FLW 66 "eco stage: wires touch the changed slice's metal or were not routed again"
+  }
 }
 
 # Give the base cells back their own status

@@ -57,9 +57,11 @@ proc eco_twin_hold {inst} {
   return $worst
 }
 
+# Swap until a round finds no cell left to swap, since each round's swaps
+# move an end's worst path onto cells not yet tried
 set twin_tried [dict create]
 set twin_swapped {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set late [find_timing_paths -path_delay max -scene slow -slack_max $twin_setup \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   set changed 0
