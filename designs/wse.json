@@ -81,8 +81,7 @@
       "+test=resets +seed=1",
       "+test=csr_reset +seed=1",
       "+test=numerics +seed=1",
-      "+test=protocol +seed=1",
-      "+test=abort_load +seed=1"
+      "+test=protocol +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ BENCH_BUILD ?= build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.74
 BENCH_JOBS ?= 4
-BENCH_RUNS ?= workload burst ooo cblocks ahead jobs errors backpressure resets csr_reset numerics protocol abort_load
+BENCH_RUNS ?= workload burst ooo cblocks ahead jobs errors backpressure resets csr_reset numerics protocol
 
 BENCH_SOURCES := model/wse_model_pkg.sv tb/wse_tb_pkg.sv tb/wse_tb_scoreboard_pkg.sv \
   tb/wse_tb_stack.sv tb/wse_tb_act_source.sv tb/wse_tb_result_sink.sv tb/wse_tb_csr.sv tb/wse_tb.sv

@@ -21,6 +21,7 @@
   function automatic int run_limit(string name);
     case (name)
       "cblocks": return 40000;
+      "jobs": return 45000;
       "errors": return 40000;
       "protocol": return 60000;
       default: return 30000;
@@ -34,7 +35,12 @@
       "ooo": run_ooo();
       "cblocks": run_cblocks();
       "ahead": run_ahead();
-      "jobs": run_jobs();
+      "jobs": begin
+        run_jobs();
+        if (error_count == 0) begin
+          run_abort_load();
+        end
+      end
       "errors": run_errors();
       "backpressure": run_backpressure();
       "resets": run_resets();
