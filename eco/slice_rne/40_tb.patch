@@ -1,18 +1,18 @@
 diff --git a/tb/bench.mk b/tb/bench.mk
-index c55863b..259b10d 100644
+index ddbf5d7..cbd74ce 100644
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -71,4 +71,4 @@ bench-sim: $(BENCH_LIST)
+@@ -91,4 +91,4 @@ bench-sim: $(BENCH_LIST)
  # Regenerate the FP32 vectors and check that they match the committed file
  bench-vectors:
  	python3 tests/cases/gen_fp32_vectors.py
 -	git diff --exit-code tests/cases/fp32_add_rtz.hex
 +	git diff --exit-code tests/cases/fp32_add_rtz.hex tests/cases/fp32_add_rne.hex
 diff --git a/tb/wse_tb.sv b/tb/wse_tb.sv
-index 577857d..e16c383 100644
+index 46cf8b6..375d14e 100644
 --- a/tb/wse_tb.sv
 +++ b/tb/wse_tb.sv
-@@ -626,6 +626,7 @@ module wse_tb;
+@@ -645,6 +645,7 @@ module wse_tb;
      act_model = new();
      $display("run %s, seed %0d, clk period %0.4f ns", run_name, seed, period);
      check_model();
@@ -208,10 +208,10 @@ index 0000000..0caa1c1
 +    check_job_end(job, "numerics rounding");
 +  endtask
 diff --git a/tb/wse_tb_runs.svh b/tb/wse_tb_runs.svh
-index c15e638..c239e14 100644
+index c775a31..943e63a 100644
 --- a/tb/wse_tb_runs.svh
 +++ b/tb/wse_tb_runs.svh
-@@ -1142,6 +1142,8 @@
+@@ -1443,6 +1443,8 @@
      queue_random_job(job, counts, 13000, DATA_TYPICAL);
      wait_job_done(3000, "numerics NaN activations");
      check_job_end(job, "numerics NaN activations");
@@ -220,15 +220,16 @@ index c15e638..c239e14 100644
    endtask
  
    // Finite activations over the whole exponent range
-@@ -1276,3 +1278,4 @@
+@@ -1577,3 +1579,4 @@
    endtask
  
    `include "wse_tb_protocol.svh"
 +  `include "wse_tb_rounding.svh"
 diff --git a/tests/unit/slice/tb_slice.sv b/tests/unit/slice/tb_slice.sv
+index 2b49a64..5c58680 100644
 --- a/tests/unit/slice/tb_slice.sv
 +++ b/tests/unit/slice/tb_slice.sv
-@@ -727,6 +727,10 @@
+@@ -727,6 +727,10 @@ module tb_slice;
      cblocks    = 1;
      tests_passed = 0;
      tests_failed = 0;

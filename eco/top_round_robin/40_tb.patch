@@ -219,10 +219,10 @@ index 0000000..d94952b
 +    check_job_end(job, "ooo rotation after an abort");
 +  endtask
 diff --git a/tb/wse_tb_runs.svh b/tb/wse_tb_runs.svh
-index c15e638..a9c6754 100644
+index c775a31..3adc8f6 100644
 --- a/tb/wse_tb_runs.svh
 +++ b/tb/wse_tb_runs.svh
-@@ -139,6 +139,8 @@
+@@ -146,6 +146,8 @@
    task automatic run_ooo();
      wse_job job;
      int counts [SLICES];
@@ -231,7 +231,7 @@ index c15e638..a9c6754 100644
      note("ooo: random global order over random stacks with gaps, C = 2");
      act_gap_percent = 30;
      load_vector(16, DATA_TYPICAL);
-@@ -158,6 +160,8 @@
+@@ -165,6 +167,8 @@
      stack_beat_gap_percent = 0;
      result_ready_percent = 85;
      start_job(1, 1'b1, job);
@@ -240,7 +240,7 @@ index c15e638..a9c6754 100644
      for (int round = 0; round < 2; round++) begin
        int slice;
        slice = (round == 0) ? 2 : 0;
-@@ -175,11 +179,9 @@
+@@ -182,11 +186,9 @@
      note($sformatf("ooo: rx_ready low while valid for %0d %0d %0d %0d cycles", stack_ready_low[0],
                     stack_ready_low[1], stack_ready_low[2], stack_ready_low[3]));
  
@@ -255,7 +255,7 @@ index c15e638..a9c6754 100644
      check_job_end(job, "ooo contention");
  
      // Stacks arrive one after another, highest first, so that every stack
-@@ -208,6 +210,8 @@
+@@ -215,6 +217,8 @@
      queue_random_job(job, counts, 7000, DATA_TYPICAL);
      wait_job_done(8000, "ooo C = 3");
      check_job_end(job, "ooo C = 3");
@@ -264,7 +264,7 @@ index c15e638..a9c6754 100644
    endtask
  
    // Column block counts of 3 and 48, across the wrap of the count
-@@ -1276,3 +1280,4 @@
+@@ -1577,3 +1581,4 @@
    endtask
  
    `include "wse_tb_protocol.svh"
