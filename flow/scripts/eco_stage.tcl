@@ -185,12 +185,13 @@ if {[info exists ::env(ECO_TWIN_SETUP_MARGIN)] && $::env(ECO_TWIN_SETUP_MARGIN) 
 }
 
 # Repair the ends that the swaps leave under the margin on the same reading,
-# route the repairs and read sign-off's extraction again, until no end
-# misses setup. Routing the resized cells costs some of what the repair
+# route the repairs and read sign-off's extraction again, until every end
+# keeps the margin. Routing the resized cells costs some of what the repair
 # reckoned, so a round can leave an end that the next one takes.
 if {[info exists ::env(ECO_LAST_SETUP_MARGIN)] && $::env(ECO_LAST_SETUP_MARGIN) ne ""} {
-  for {set round 1} {$round <= 3 && [sta::worst_slack -max] < 0} {incr round} {
-    eco_setup_round $::env(ECO_LAST_SETUP_MARGIN)
+  set margin $::env(ECO_LAST_SETUP_MARGIN)
+  for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $margin} {incr round} {
+    eco_setup_round $margin
     eco_reference_extraction final$round
   }
 }
