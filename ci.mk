@@ -149,5 +149,6 @@ checks-eco:
 	$(MAKE) --no-print-directory slvt-check \
 	  SLVT_DESIGNS="$(ECO_SLICE_FINAL)/wse_slice.def $(ECO_TOP_FINAL)/wse.def" || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-slice floorplan-check-top CHECK_BUILD=$(BUILD)/fpcheck-eco \
-	  CHECK_SLICE_DEF=$(ECO_SLICE_FINAL)/wse_slice.def CHECK_TOP_DEF=$(ECO_TOP_FINAL)/wse.def || status=1; \
+	  CHECK_SLICE_DEF=$(ECO_SLICE_FINAL)/wse_slice.def CHECK_TOP_DEF=$(ECO_TOP_FINAL)/wse.def \
+	  CHECK_SLICE_LEF=$(ECO_SLICE_FINAL)/wse_slice.lef || status=1; \
 	exit $$status
