@@ -163,9 +163,9 @@ Second review
      - Each SRAM's clock arrives about 40 ps before its input flops' clocks.
        The SRAM input paths are short and can spare the setup time.
      - slice clock tree (33 to 47 ps of lead at FF) and hold slack at FF in
-       sign-off, run s07; the top's built tree gives its eight SRAMs 27 to
-       87 ps of lead at FF over their input registers, and sign-off's hold
-       at FF passes, run t60 (``make sram-lead-top``)
+       sign-off, run s07; the top's built tree gives its eight SRAMs 28 to
+       74 ps of lead at FF over their input registers, and sign-off's hold
+       at FF passes, run t62 (``make sram-lead-top``)
    * - SR-05
      - At C = 1 with ``m_axis_res_tready`` low for 1,000 cycles, slices kept
        consuming tiles and results were lost. A gap in the activation stream

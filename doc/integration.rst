@@ -4,14 +4,14 @@ Tarim-WSE integration guide
 Tarim-WSE (``wse``) is a hard block of 723.648 x 420.39 um in ASAP7 that runs
 its datapath at 1.35 GHz (740 ps). It contains four copies of the slice
 ``wse_slice`` and the logic of the top. It is delivered in two revisions. The
-base revision is routed and signed off (runs s11 and t60), and the ECO
-revision carries two late changes on the same layout. Two of these engines
-sit on each decode chiplet. You place each one with its south edge against
-the die-to-die adapter, which drives the four weight streams and takes the
-credit returns. The AXI4-Stream ports, the register port, the clocks and the
-resets lie on the north edge. Behaviour, ports and registers are in
-*Tarim-WSE specification* and *Tarim-WSE interface*, and the derivation of
-the sizes below is in *Tarim-WSE physical plan*.
+base revision is routed on the slice of run s11 and the top of run t62, and
+the ECO revision carries two late changes on that layout. Two of these engines
+sit on each decode chiplet. You place each one with its south edge against the
+die-to-die adapter, which drives the four weight streams and takes the credit
+returns. The AXI4-Stream ports, the register port, the clocks and the resets
+lie on the north edge. Behaviour, ports and registers are in *Tarim-WSE
+specification* and *Tarim-WSE interface*, and the derivation of the sizes
+below is in *Tarim-WSE physical plan*.
 
 Placement and pins
 ------------------
@@ -27,10 +27,10 @@ Outline
      - source
    * - die
      - 723.648 x 420.39 um, 304,214 um2
-     - README, section RTL freeze, and run t60
+     - README, section RTL freeze, and run t62
    * - core
      - 0.54 um inside the die on every side, 302,960 um2
-     - top layout settings and run t60
+     - top layout settings and run t62
    * - south strip
      - 10.24 um high, under the slices
      - *Tarim-WSE physical plan*, section Top
@@ -161,13 +161,13 @@ their pins.
    * - ``wse``
      - its M9 straps
      - 1.5%
-     - 1.39% (9.7 mV, on ``VSS``)
-     - run t60
+     - 1.32% (9.2 mV, on ``VSS``)
+     - run t62
    * - both levels
      - the M9 straps
      - 2.5%
-     - 2.09%, the sum of the two
-     - runs s11 and t60
+     - 2.02%, the sum of the two
+     - runs s11 and t62
 
 The 2.5% per rail of the requirements is shared between the two levels of
 this block (1.0% for the slice and 1.5% for the top), so any drop in the
@@ -182,13 +182,17 @@ has been analysed. Dynamic drop was not analysed.
      - source
    * - ``wse``, whole block
      - 679.5 mW
-     - run t60
+     - run t60, not measured again on run t62's layout
    * - slices and SRAMs within it
      - 587.6 mW
-     - run t60
+     - run t60, not measured again on run t62's layout
    * - one ``wse_slice``
      - 129.4 mW
      - run s11
+
+The sign-off of run t62 counted 163.8 mW for the top without its four
+slices, which is not the power of the block, so the block's figures are
+those of run t60's layout.
 
 Clocks
 ------
@@ -209,26 +213,24 @@ the register port, whose 67 scan flops make chain 39.
    * - ``clk`` insertion delay to the top's latest flops, SS
      - about 550 ps
      - *Tarim-WSE physical plan*, section Clocks
-   * - ``clk`` latency at sign-off, last recorded
-     - 596 ps
-     - run t58
    * - ``clk`` latency at sign-off of the delivered layout
-     - 595.9 ps (SS), 468.7 ps (TT), 401.0 ps (FF), mean of the
+     - 555.2 ps (SS), 435.7 ps (TT), 372.5 ps (FF), mean of the
        registers
-     - run t60, sign-off clocks
+     - run t62, sign-off clocks
    * - slices' clock pins, SS
      - 346 to 363 ps
      - run t32
    * - port skew, registers on port paths from their mean
-     - 34.9 ps at worst over SS, TT and FF (37 ps allowed)
-     - run t60
+     - 25.0 ps at SS, the worst of SS, TT and FF (37 ps allowed)
+     - run t62
    * - clock pin slew at TT
-     - 42.7 ps (60 ps allowed)
-     - run t60
-   * - ``reg_clk`` insertion delay and skew
-     - 73.0 ps (SS), 53.9 ps (TT), 44.4 ps (FF), mean of the
-       registers; skew is not reported for it separately
-     - run t60, sign-off clocks
+     - 33.9 ps (60 ps allowed)
+     - run t62
+   * - ``reg_clk`` insertion delay and port skew
+     - 68.5 ps (SS), 50.8 ps (TT), 42.0 ps (FF), mean of the
+       registers; 1.1 ps of port skew over its 65 port registers
+       (200 ps allowed)
+     - run t62, sign-off clocks
    * - slice latency from its ``clk`` pin, SS / TT / FF
      - 259 / 203 / 173 ps
      - run s07
@@ -266,17 +268,17 @@ is larger there.
      - 64 to 90 ps
      - run s07
    * - 8 in the top's band, over the 138 registers that feed each
-     - 27 to 87 ps (means 32 to 82 ps)
-     - 35 to 127 ps (means 42 to 121 ps)
-     - run t60, ``make sram-lead-top``
+     - 28 to 74 ps (means 34 to 72 ps)
+     - 37 to 119 ps (means 41 to 116 ps)
+     - run t62, ``make sram-lead-top``
 
 The SRAM clock pins of the slice see 22 to 24 ps of slew (run s07). The eight
 SRAMs in the band of the top hang on the top's tree by the same method; the
 top's figures are read on the final layout with sign-off's extractor's
 SPEF of it, from each SRAM's clock pin to the clock pins of the registers
 whose outputs reach its inputs (``flow/scripts/sram_lead.tcl``). SRAM 3 has
-the least lead, 27.3 ps at FF to its nearest register. Sign-off's slack
-through every SRAM pin of the top passes at SS, TT and FF (run t60).
+the least lead, 27.7 ps at FF to its nearest register. Sign-off's slack
+through every SRAM pin of the top passes at SS, TT and FF (run t62).
 
 The lead is part of the design, so time the block with propagated clocks.
 Clocked together with their input flops, the SRAMs' 50 ps hold against about
@@ -350,17 +352,38 @@ Flat timing with the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's flat timing reads the top's and the slices' routed netlists
-together. Between registers it met with +7.6 ps of setup at SS and +7.6 ps of
-hold at FF (run t60). With the ports included, it reads -0.7 ps of hold at FF
-on four inputs of the activation store (``s_axis_act_tdata[21]`` to
-``u_act_store.g_write[1].data[21]``), where sign-off reads +4.9 ps on the same
-end. The flat session counts the budgets from a mean that includes the
-slices' registers (about 644 ps at SS in run t32, against about 575 ps for the
-top's). If you time the block flat in the chiplet, count the budgets from the
-hand-off SDC's reference and not from a mean that your session takes over
-the slices as well. On the changed revision (run e03) the same check reads
-+4.6 ps of setup and +3.2 ps of hold between registers, and -4.8 ps of hold
-at FF with the ports included, where sign-off reads +1.7 ps.
+together, and every path meets on both revisions, with and without the
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup between registers, SS
+     - hold between registers, FF
+     - hold with the ports, FF
+     - source
+   * - base
+     - +8.5 ps
+     - +6.5 ps
+     - +3.5 ps
+     - run t62
+   * - ECO
+     - +1.4 ps
+     - +4.6 ps
+     - +3.7 ps
+     - run e04
+
+With the ports included, the worst hold of both revisions lies on an input
+of the activation store (``s_axis_act_tdata[215]`` to
+``u_act_store.g_write[0].data[215]``), where sign-off reads +6.4 ps (run
+t62) and +6.3 ps (run e04) on the same end. The flat session counts the
+port budgets from the mean clock arrival of all the clock's registers, the
+slices' included, while sign-off counts them from the top's registers, so
+the flat check reports its port paths and does not judge them. If you time
+the block flat in the chiplet, count the budgets from the hand-off SDC's
+reference and not from a mean that your session takes over the slices as
+well.
 
 Resets
 ------
@@ -393,8 +416,8 @@ resets, which also gives the clock edges at which the outputs fall after a
 reset is asserted and what becomes of a register access across a core reset.
 It sets no order between the two releases, and the project's reset check
 releases each on its own. Every register starts unknown at power-up, and the
-four-state reset check of both final netlists shows every control output
-known after reset (runs s11 and t60).
+four-state reset check shows every control output known after reset on
+both final netlists of each revision (runs s11 and t62, e01 and e04).
 
 Register port
 -------------
@@ -486,37 +509,39 @@ both clocks.
 
    * - chains
      - clock
-     - flops per chain
-     - source
+     - flops per chain, base
+     - flops per chain, ECO
    * - 0 to 31, eight from each slice (slice s gives 8s to 8s + 7)
      - ``clk``
      - 2,889 or 2,890
-     - *Tarim-WSE physical plan*, section Scan
+     - 2,889 to 2,891
    * - 32 to 38
      - ``clk``
      - 2,820 or 2,821
-     - as above
+     - 2,820 to 2,832
    * - 39
      - ``reg_clk``
      - 67
-     - as above
+     - 67
 
-Chains 0 to 31 are the slices' (2,889 flops each, 2,890 in each slice's
-chain 6), chains 32 to 38 hold 2,820 or 2,821 of the top's flops, and chain
-39 holds the register clock's 67 (run t60). The flow writes each length with the first and last flop of the chain to
-``scan_chains.txt`` in each level's reports folder. The kit's scan flop has
-only an inverted output, so a chain of odd length inverts the shifted data.
-Every chain ends on a flop that its domain's reset clears, so ``scan_out`` is
-known after reset.
+In the base revision chains 0 to 31 are the slices' (2,889 flops each, 2,890
+in each slice's chain 6), chains 32 to 38 hold 2,820 or 2,821 of the top's
+flops, and chain 39 holds the register clock's 67 (run t62). In the ECO
+revision each slice's chain 2 holds 2,891 flops and its chain 3 holds 2,890
+(run e01), and chain 35 holds 2,832 (run e04). The flow writes each length
+with the first and last flop of the chain to ``scan_chains.txt`` in each
+level's reports folder. The kit's scan flop has only an inverted output, so a
+chain of odd length inverts the shifted data. Every chain ends on a flop that
+its domain's reset clears, so ``scan_out`` is known after reset.
 
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate. The block has no separate test mode pin. Hold ``scan_en``
 high to shift and low in functional operation. Chain 39 shifts on
 ``reg_clk`` and takes ``scan_in[39]`` and ``scan_out[39]``, whose budgets
 count from ``reg_clk``. Shift through all 40 chains passes on both final
-netlists (runs s11 and t60). That check does not cover capture, shift at
-speed or the ``scan_en`` buffer tree, and no pattern set was generated, so fault
-coverage is not measured.
+netlists of each revision (runs s11 and t62, e01 and e04). That check does
+not cover capture, shift at speed or the ``scan_en`` buffer tree, and no
+pattern set was generated, so fault coverage is not measured.
 
 No step times the setup of the ``scan_en`` tree after the clock tree is
 built, because the flow sets a setup false path from ``scan_en`` at its clock
@@ -541,7 +566,7 @@ pins and the outline frozen, so it places and connects as the base does.
      - behaviour at the ports
      - cells changed
    * - base
-     - none, as signed off in runs s11 and t60
+     - none (runs s11 and t62)
      - both
      - as in *Tarim-WSE specification*
      - none
@@ -557,8 +582,8 @@ pins and the outline frozen, so it places and connects as the base does.
      - when stacks contend for one slice, its arbiter grants them in turn
        (round robin) in place of the lowest numbered stack first, still for
        a whole tile
-     - 230 cells added, 61 removed, 117 swapped to their SLVT twins, none
-       moved (run e03)
+     - 236 cells added, 53 removed, 128 resized or swapped to their SLVT
+       twins, none moved (run e04)
 
 With ECO 1 the row results of a job with C of 2 or more can differ from the
 base's, while C = 1 gives the same results, because the first tile of a row
@@ -566,10 +591,43 @@ block adds to +0.0, which is exact. With ECO 2 a stack no longer waits behind
 lower numbered stacks that keep sending to the same slice, so the pattern of
 ``d2dp_rx_ready`` changes while the job order rules stay as they are.
 Both revisions read version 0x01 in the ID register, so software cannot
-tell them apart. The changed slice signs off with +12.3 ps of setup and
-+8.5 ps of hold, as the base (run e01). The changed top, on the changed
-slice's views, signs off with +1.3 ps of setup and +1.7 ps of hold, both on
-the activation store's input paths, and 34.8 ps of port skew (run e03).
+tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off
+     - setup, worst (SS)
+     - hold, worst (FF)
+     - source
+   * - ``wse_slice``, base
+     - SIGNOFF PASS
+     - +12.3 ps
+     - +8.5 ps
+     - run s11
+   * - ``wse_slice``, ECO
+     - SIGNOFF PASS
+     - +12.3 ps
+     - +8.5 ps
+     - run e01
+   * - ``wse``, base
+     - every group passes but the levels group
+     - +9.6 ps
+     - +6.4 ps
+     - run t62
+   * - ``wse``, ECO, on the changed slice's own abstract
+     - slack and electrical groups only, both pass
+     - +2.8 ps
+     - +4.6 ps
+     - run e04
+
+The levels group of run t62 failed only because that build held no
+sign-off run of the slice itself, whose layout is that of run s11. Run e04
+ran sign-off's slack and electrical groups alone, so the changed top's port
+skew, IR drop, power, DRC and LVS were not measured on its layout. The
+figures that run e03 gave for them stood on the base top of run t60 and no
+longer describe the ECO revision.
 
 Hand-off views
 --------------
@@ -616,7 +674,7 @@ What rests on estimates
 * The SRAMs have no layout, so DRC and LVS took them as their LEF pins.
   The GDS holds an empty ``fakeram_256x128`` cell for each, which you must
   replace with the memory's own layout.
-* DRC ran on sampled windows only, 628 of 3,139 at the top (run t60) and 92
+* DRC ran on sampled windows only, 628 of 3,139 at the top (run t62) and 92
   of 459 in the slice (run s11).
 * ASAP7 has no LVS deck. Metal and vias were traced to the cells' and blocks'
   pins instead.

@@ -669,10 +669,12 @@ wires, where the crossing's detours lengthen them.
 Routed top
 ----------
 
-The top is routed on M2 to M7 with no router violation (runs t32 to t60).
-In run t60 its routed stage ends at +7.40 ps of setup and +6.38 ps of hold
-on sign-off's extraction, with a cell area of 207,532 um2. Sign-off passes
-on it with +3.3 ps of setup and +4.9 ps of hold (``runs/t60_top_signoff.rst``).
+The top is routed on M2 to M7 with no router violation (runs t32 to t62).
+In run t62 its routed stage ends at +9.03 ps of setup and +6.26 ps of hold
+on sign-off's extraction, with a cell area of 207,513 um2. Sign-off reads
++9.6 ps of setup (SS) and +6.4 ps of hold (FF) on this layout and passes
+every group but the levels group, which failed only because that build
+held no sign-off run of the slice itself (run t62).
 
 .. image:: images/wse_routed.png
    :width: 100%
@@ -680,7 +682,7 @@ on it with +3.3 ps of setup and +4.9 ps of hold (``runs/t60_top_signoff.rst``).
 Late changes
 ------------
 
-Each late change is a stage on the signed-off routed database, and
+Each late change is a stage on the routed base database, and
 ``make eco-slice`` and ``make eco-top`` build them. The stage applies the
 change's patches (``eco/NAME``) to a copy of the tree under
 ``build/eco/NAME/src``, synthesizes the changed level from it, and carries
@@ -706,25 +708,29 @@ them to 1% as a goal.
 
    * - figure
      - change 1, slice (run e01)
-     - change 2, top (run e03)
+     - change 2, top (run e04)
    * - placed cells (sign-off's count)
      - 91,552
-     - 95,597
+     - not counted (114,924 by the stage's own count)
    * - cells added / removed / resized / moved
      - 453 / 43 / 0 / 0
-     - 230 / 61 / 117 / 0
+     - 236 / 53 / 128 / 0
    * - nets rerouted
      - 681
-     - 2,258
+     - not counted
    * - flops added, leaf and chain
      - 3, leaves of ``u_datapath.u_accum_clock_gate``, chains 2 and 3
      - 12, leaves of the ungated ``clk`` beside each arbiter, chain 35
    * - equivalence with the changed RTL
      - proved (40 s)
-     - proved (17 s)
+     - proved (13 s)
    * - sign-off
      - SIGNOFF PASS, setup +12.3 ps, hold +8.5 ps
-     - SIGNOFF PASS, setup +1.3 ps, hold +1.7 ps
+     - slack and electrical groups only, setup +2.8 ps, hold +4.6 ps
+
+Sign-off's placement and frozen groups count the placed cells and the
+rerouted nets, and run e04 did not run them, so change 2's cell counts are
+the stage's own.
 
 The round-robin change needs one step more. Its netlist changes the
 function of the select nets that the 2,048 switch multiplexers read, and
@@ -735,15 +741,60 @@ whose function is an old select or grant from new logic in its old
 driver's place, found by truth tables over the arbiters' registers, so
 that the multiplexers stay where they are (run e02).
 
+The top's stage takes the changed slice's own abstract before any edit. It
+checks that outline and pins equal the base's, swaps the four slices to it,
+and takes up every top net with a wire or via within a layer's spacing of
+the changed slice's metal, so that the change routes that net again. At the
+end of the stage it checks that no wire comes that close and that every net
+taken up is routed. No top net came that close in run e04.
+
+The frozen tree keeps the skew that the late paths see, and a repair round
+that buffers and resizes moves wires, which made the change worse in run
+e02. After its repair rounds the top's stage therefore ends with two steps
+on sign-off's extraction:
+
+1. Every cell on a path under 5 ps of setup is swapped to its SLVT twin
+   where the hold at its pins keeps 3 ps in both modes, round after round
+   until a round swaps nothing. A twin has the footprint and pins of its
+   cell, so no cell or wire moves.
+2. A setup repair to a 2 ps margin takes the ends that the twins leave,
+   and is routed and read again on sign-off's extraction, at most three
+   times while the worst end is under the margin. Routing the resized
+   cells costs part of each round's gain.
+
+In run e04 the twins left one end under zero,
+``g_rx[3].u_rx.err_slot_owner``, because the twin of its worst start
+register (``u_switch.g_slice[1].u_arbiter.busy``) would have kept only
+1.8 ps of hold at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, run e04 (sign-off's extraction)
+     - worst setup
+     - worst hold
+   * - twins, five rounds, 138 cells
+     - -12.22 ps
+     - +4.57 ps
+   * - setup repair, round 1
+     - -1.76 ps
+     - +4.57 ps
+   * - setup repair, round 2
+     - +0.40 ps
+     - +4.57 ps
+   * - setup repair, round 3
+     - +3.08 ps
+     - +4.57 ps
+
 ``make eco-picture ECO=NAME`` draws each change on its layout: the cells it
 added in green, the cells that took another master (the SLVT twins) in
 yellow, with the list of both in ``build/eco/NAME/final/cells.txt``, taken
-from the base's and the changed DEF. Change 1's cells stand between the first
-two SRAM columns, at the height of the lower row of SRAMs (run e01); change 2's new
-logic stands at the top edge of the switch region, beside the arbiters, and
-its twins lie along the late paths, over the receive regions and the
-activation store's input paths (run e03). Standard cells are not drawn at
-the top's scale.
+from the base's and the changed DEF. Change 1's cells stand between the
+first two SRAM columns, at the height of the lower row of SRAMs (run e01).
+Change 2's new logic stands at the top edge of the switch region, beside
+the arbiters, and its twins and resized cells lie along the late paths, in
+the switch region and the receive regions (run e04). Standard cells are
+not drawn at the top's scale.
 
 .. image:: images/eco_slice_rne.png
    :width: 40%
@@ -751,30 +802,20 @@ the top's scale.
 .. image:: images/eco_top_round_robin.png
    :width: 100%
 
-The change then missed setup by 26.1 ps at sign-off, on a switch output
-register of RVT driving a long wire to a slice pin that the incremental
-routing had lengthened, on input paths through RVT hold buffers, and on
-receive logic behind the new round-robin pick. The frozen tree keeps the
-skew that these paths see, and a further repair round, which buffers and
-resizes and so moves wires, made it worse. The top's stage therefore ends,
-on the last reading of sign-off's extraction, by swapping every cell on the
-paths under 5 ps of setup to its SLVT twin where hold keeps 3 ps in both
-modes: same footprint and pins, so no cell or wire moves (118 cells, 33 of
-them registers; run e03).
-
 Open items
 ----------
 
-Global route before detailed routing still leaves 6,170 tracks of
-overflow at the top, all within the router's reserve, which detailed
-routing then fills without a violation. Run t61 built the activation store as two
-halves, each beside its own four SRAMs with its words of both buffers, so
-that the store's read and write data no longer cross the band (320 and 413
-wires at the switch's sides against 879 and 945). At the same band and
-without regions for the halves, global route left 717 tracks and -87.0 ps;
-the RTL change is kept in ``runs/`` until a layout on it routes clean. Flat timing between registers
-across the levels met at SS (+7.6 ps) and FF (hold +7.7 ps) on run t58.
-Every slack through an SRAM rests on its typical-only view derated by 10%.
+Global route before detailed routing still leaves 3,486 tracks of overflow
+at the top in run t62 (6,170 in runs t43 to t60), all within the router's
+reserve, which detailed routing then fills without a violation. Run t61
+built the activation store as two halves, each beside its own four SRAMs
+with its words of both buffers, so that the store's read and write data no
+longer cross the band (320 and 413 wires at the switch's sides against 879
+and 945). At the same band and without regions for the halves, global route
+left 717 tracks and -87.0 ps; the RTL change is kept in ``runs/`` until a
+layout on it routes clean. Flat timing between registers across the levels
+met at SS (+8.5 ps) and FF (hold +6.5 ps) on run t62. Every slack through an
+SRAM rests on its typical-only view derated by 10%.
 
 With ``scan_en`` free, as the flow's constraints leave it, the setup view
 at 740 ps includes the scan enable's tree to every flop, which no mode times
