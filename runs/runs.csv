@@ -97,3 +97,6 @@ r02,wse_slice,release,sign-off,12.3,0,8.5,,0,,,r02_release.rst
 r02,wse,release,sign-off,3.3,0,4.9,,0,,,r02_release.rst
 r02,wse_slice,eco release,sign-off,12.3,0,8.5,,0,,,r02_release.rst
 r02,wse,eco release,sign-off,1.3,0,1.7,0,0,,,r02_release.rst
+t62,wse,global route,estimate,,,,3486,,,41498,t62_top_act_store_mend.rst
+t62,wse,sign-off,sign-off,9.6,0,6.4,,0,14706,41498,t62_top_act_store_mend.rst
+e04,wse,eco,reference extraction,3.08,0,4.57,0,0,,,e04_top_round_robin_own_abstract.rst
