@@ -605,29 +605,30 @@ tell them apart.
      - SIGNOFF PASS
      - +12.3 ps
      - +8.5 ps
-     - run s11
+     - runs s11 and s12
    * - ``wse_slice``, ECO
      - SIGNOFF PASS
      - +12.3 ps
      - +8.5 ps
-     - run e01
+     - runs e01 and s12
    * - ``wse``, base
      - every group passes but the levels group
      - +9.6 ps
      - +6.4 ps
      - run t62
    * - ``wse``, ECO, on the changed slice's own abstract
-     - slack and electrical groups only, both pass
+     - the groups that judge the layout and the change pass
      - +2.8 ps
      - +4.6 ps
      - run e04
 
 The levels group of run t62 failed only because that build held no
-sign-off run of the slice itself, whose layout is that of run s11. Run e04
-ran sign-off's slack and electrical groups alone, so the changed top's port
-skew, IR drop, power, DRC and LVS were not measured on its layout. The
-figures that run e03 gave for them stood on the base top of run t60 and no
-longer describe the ECO revision.
+sign-off run of the slice itself, whose layout is that of run s11 (run s12
+then signed the rebuilt slices off again). Run e04 ran sign-off's frozen,
+placement, routing, macros, LVS, clocks, electrical, slack, equivalence and
+RTL groups, which pass, with 25.0 ps of port skew; its IR drop, power and
+DRC were not measured, and the figures that run e03 gave for them stood on
+the base top of run t60.
 
 Hand-off views
 --------------

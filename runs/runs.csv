@@ -100,3 +100,6 @@ r02,wse,eco release,sign-off,1.3,0,1.7,0,0,,,r02_release.rst
 t62,wse,global route,estimate,,,,3486,,,41498,t62_top_act_store_mend.rst
 t62,wse,sign-off,sign-off,9.6,0,6.4,,0,14706,41498,t62_top_act_store_mend.rst
 e04,wse,eco,reference extraction,3.08,0,4.57,0,0,,,e04_top_round_robin_own_abstract.rst
+s12,wse_slice,sign-off,sign-off,12.3,0,8.5,,0,15214,78444,s12_slices_signoff_again.rst
+s12,wse_slice,eco sign-off,sign-off,12.3,0,8.5,,0,15249,76911,s12_slices_signoff_again.rst
+e04,wse,eco,sign-off groups,2.8,0,4.6,0,,14728,,e04_top_round_robin_own_abstract.rst

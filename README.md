@@ -17,78 +17,86 @@ store (eight SRAMs), the result assembly and the register port.
 
 <img src="doc/images/wse_routed.png" width="600" alt="Routed top level with its four slices">
 
-*Routed top level with its four slices, 724 x 420 um, run t60 of `runs/`.*
+*Routed top level with its four slices, 724 x 420 um, run t62 of `runs/`.*
 
-## Release 1.0
+## Revisions and sign-off
 
-Release 1.0 is commit 6732981. It holds two revisions, each signed off at
-both levels:
+The repository holds two revisions, each with both levels:
 
 | revision | slice | top | what it is |
 |---|---|---|---|
-| base | `wse_slice` | `wse` | the frozen RTL (commit 385c0f6) and the layouts that `make` builds from it |
+| base | `wse_slice` | `wse` | the RTL frozen at commit 385c0f6 with one mend since (section RTL freeze), and the layouts that `make` builds from it |
 | changed | `wse_slice_rne` | `wse_round_robin` | the base with late change 1 (the slice's FP32 row accumulation rounds to nearest, ties to even) and late change 2 (round-robin arbitration per slice at the top), built as stages on the routed base |
 
-`make signoff SIGNOFF_FLAGS=--release THREADS=8` ran once on a clean
-checkout of commit 6732981 with an empty home folder, in 5 h 20 min, and exited 0 (run r02,
-`runs/r02_release.rst`). It rebuilt both levels and both late changes from
-the RTL; the rebuilt final DEF files and netlists equal those of runs s11,
-t60, e01 and e03 byte for byte. The sign-off command then judged each
-configuration at the release bars, comparing every recorded figure with
-`runs/signoff.csv`:
+Release 1.0 is commit 6732981: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it gave SIGNOFF PASS on all four configurations (run r02,
+`runs/r02_release.rst`). Three changes came after it:
 
-| configuration | verdict | groups passed | reported open |
-|---|---|---|---|
-| `signoff/wse_slice.toml` | SIGNOFF PASS | 28 (lock not applicable, see below) | nothing |
-| `signoff/wse.toml` | SIGNOFF PASS | 30 | nothing |
-| `signoff/wse_slice_rne.toml` | SIGNOFF PASS | 29 (lock not applicable, see below) | nothing |
-| `signoff/wse_round_robin.toml` | SIGNOFF PASS | 31 | nothing |
+- The activation store drops the rest of a load that an abort cuts, up to
+  its `tlast` beat (commit 8c9a30c). In release 1.0 the beats taken after
+  the abort were written as a new load, its `tlast` set `LOADED`, the next
+  vector was never taken, and a start with `REUSE` low computed on the
+  fragment. The bench's `jobs` run now ends with the cut-load cases, and
+  fails on the store of release 1.0.
+- The changed top is laid out on the changed slice's own abstract (LEF);
+  release 1.0 gave it the base slice's.
+- The documents give reset assertion through the synchronizer, the
+  register and receive latencies and several smaller rules.
 
-`make checks` (base) and `make checks-eco` (changed revision) passed after them: flat timing at SS and FF in both modes, scan shift through all 8 and 40 chains of each final netlist, the four-state reset, the SLVT share and the floorplan checks. The checkout stood in a folder with no locked limits beside
-it, so the two slices' runs, which came first, found nothing for their lock
-group to compare; the limits were put beside the checkout before the tops'
-runs began, whose lock groups passed. The lock group alone, run on the same
-checkout afterwards, passed for both slice configurations. The project-own
-row in `signoff/pending` (global route overflow at the top, below) did not
-count as open at the release bars.
+Both tops were therefore laid out again: the base top from synthesis
+(run t62, `runs/t62_top_act_store_mend.rst`) and late change 2 on it
+(run e04, `runs/e04_top_round_robin_own_abstract.rst`). The slices'
+layouts are unchanged. Sign-off of the new layouts is not complete. In the
+working build, at the commits named:
+
+| configuration | sign-off |
+|---|---|
+| `signoff/wse_slice.toml` | SIGNOFF PASS, 28 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
+| `signoff/wse_slice_rne.toml` | SIGNOFF PASS, 29 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
+| `signoff/wse.toml` | whole run at commit afdcedf (run t62): 28 groups passed; `levels` failed, because no run of the slice's own had judged the slice's GDS in that build folder, and for the same reason its power figure (163.8 mW) leaves the four slices out |
+| `signoff/wse_round_robin.toml` | the groups that judge the layout and the change, at commit 0cbe5d5 (run e04): frozen, placement, routing, macros, LVS, clocks, electrical, slack, equivalence and RTL pass (setup +2.8 ps, hold +4.6 ps, port skew 25.0 ps); bench, mutants, gate-level runs, DRC, IR drop, power and levels were not run |
+
+`make signoff` from a clean checkout, which runs the slices before the
+tops and took 5 h 20 min for release 1.0, has not been run on these
+commits. Until it has, the head of `main` is not signed off.
 
 ## Targets and measured results
 
-Every figure names its commit and run. Run r02 is the release run above, at
-commit 6732981; a figure of r02 is read from the sign-off command's report
-of that configuration (`report.json`) or from `make checks` (base) and
-`make checks-eco` (changed revision) at its end. Older runs' figures come
-from the scripts at the commit that added their row to `runs/runs.csv`;
-their records in `runs/` give the report lines.
+Every figure names its commit and run. t62 and e04 are the layouts at the
+head of `main`; r02 is release 1.0's run, whose figures stand where a
+layout or RTL did not change since (the slices) or where a figure was not
+measured again (marked). A figure of a sign-off run is read from its
+`report.json`; the flat timing, scan, reset and SLVT figures come from
+`make checks` (base) and `make checks-eco` (changed revision).
 
 | target | goal | base revision | changed revision |
 |---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 (6732981, r02) | 9.000 (6732981, r02) |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 (6732981, r02) | 32.000 (6732981, r02) |
-| sign-off bench items | all pass | slice 15 of 15, top 16 of 16 (6732981, r02) | slice 15 of 15, top 16 of 16 (6732981, r02) |
-| bench runs outside sign-off | all pass | 12 of 12 in the simulator (9f273d6, `make bench-sim`); 12 of 12 in Verilator with the clock gate checks (6732981, r02, `make bench`) | change 2's bench 12 of 12 in Verilator (6732981, r02, `make eco-bench ECO=top_round_robin`); change 1's bench 12 of 12 (6732981, r02, `make eco-bench ECO=slice_rne`) |
-| gate-level runs, three random starts and all ones | all pass | 24 of 24 at each level (6732981, r02) | 24 of 24 at each level (6732981, r02) |
-| line and branch coverage | 90% | slice 99.70% and 99.56%, top 99.84% and 99.34% (6732981, r02) | slice 99.70% and 99.57%, top 99.84% and 99.35% (6732981, r02) |
-| mutants caught, all / control | 26 of 30 and 14 of 20 | slice 28 and 18, top 28 and 19 (6732981, r02) | slice 28 and 18, top 28 and 19 (6732981, r02) |
-| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis (6732981, r02) | 76,911 after synthesis of the changed RTL (6732981, r02) |
-| top's own cells | planned 42,000 (ceiling 56,000) | 41,482 after synthesis (6732981, r02) | 39,648 after synthesis of the changed RTL (6732981, r02) |
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 (afdcedf, t62) | 9.000 (6732981, r02; not measured again) |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 (afdcedf, t62) | 32.000 (6732981, r02; not measured again) |
+| sign-off bench items | all pass | top 16 of 16 (afdcedf, t62); slice 15 of 15 (0cbe5d5, s12) | slice 15 of 15, top 16 of 16 (6732981, r02; not run again) |
+| bench runs outside sign-off | all pass | 12 of 12 in the simulator with the clock gate checks (0cbe5d5, `make bench-sim`) | the `jobs`, `numerics` and `ooo` runs of each change's tree in the simulator with the clock gate checks (0cbe5d5); 12 of 12 of each in Verilator (6732981, r02) |
+| gate-level runs, three random starts and all ones | all pass | top 24 of 24 (afdcedf, t62); slice 24 of 24 (0cbe5d5, s12) | 24 of 24 at each level (6732981, r02; not run again) |
+| line and branch coverage | 90% | top 99.84% and 99.34% (afdcedf, t62); slice 99.70% and 99.56% (0cbe5d5, s12) | slice 99.70% and 99.57%, top 99.84% and 99.35% (6732981, r02) |
+| mutants caught, all / control | 26 of 30 and 14 of 20 | top 28 and 19 (afdcedf, t62); slice 29 and 18 (0cbe5d5, s12; 28 at the release bars, where the slice's own bench does not count) | slice 28 and 18, top 28 and 19 (6732981, r02) |
+| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis (6732981, r02; RTL unchanged) | 76,911 after synthesis of the changed RTL (6732981, r02) |
+| top's own cells | planned 42,000 (ceiling 56,000) | 41,498 after synthesis (afdcedf, t62) | 39,647 after synthesis of the changed RTL (0cbe5d5, e04, synthesis log) |
 | placed setup slack, slow corner | -37 ps or better | slice +16.1 ps (s05); top +24.2 ps on the uncorrected views (t20), -135.8 ps on the corrected views with ideal clocks (t32) | not placed again: a late change places only its new cells on the routed base |
-| slice setup / hold, sign-off, SS TT FF | no violation | +12.3 / +8.5 ps (6732981, r02) | +12.3 / +8.5 ps (6732981, r02) |
-| top setup / hold, sign-off | no violation | +3.3 ps (SS, func) / +4.9 ps (FF) (6732981, r02) | +1.3 ps (SS, func) / +1.7 ps (FF) (6732981, r02) |
-| top setup / hold, the layout tool's routed or late change stage on sign-off's extraction | no violation | +7.40 / +6.38 ps (64cc6fe, t60) | +4.57 / +3.23 ps (358cce1, e03) |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +7.6 ps (SS, func), hold +7.6 ps (FF); with the ports, hold -0.7 ps (FF, see Status) (6732981, r02) | setup +4.6 ps (SS, func), hold +3.2 ps (FF); with the ports, hold -4.8 ps (FF, see Status) (6732981, r02) |
-| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps (6732981, r02) | 23.1 ps, 25.3 ps (6732981, r02) |
-| top port skew, registers on port paths from their mean | 37 ps at most | 34.9 ps (6732981, r02) | 34.8 ps (6732981, r02) |
-| router violations | none | slice 0, top 0 (6732981, r02) | slice 0, top 0 (6732981, r02) |
-| top slew at every pin | 320 ps at most | no pin over at any corner (6732981, r02) | no pin over at any corner (6732981, r02) |
-| global route overflow before detailed routing | none | slice 0 (s07); top 6,170 tracks, all within the router's reserve (t50; t60 routes it again, identically), **open** | changed nets routed incrementally with 0 overflow (e01, e03) |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.2% (6732981, r02) | slice 9.1%, top 25.4% (6732981, r02) |
-| DRC and LVS | no class of error beyond a stock block's | slice pass (DRC on 92 of 459 windows); top LVS pass, DRC pass (628 of 3,139 windows) (6732981, r02) | the same (6732981, r02) |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (estimate on the SRAMs' stated 5 mW), top 1.39% (6732981, r02) | slice 0.70%, top 1.39% (6732981, r02) |
-| power, sign-off's workload at TT | no target | slice 129.4 mW, top 679.5 mW (6732981, r02) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (6732981, r02) | slice 8 of 8, top 40 of 40 (6732981, r02) |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels (6732981, r02) | pass at both levels (6732981, r02) |
-| cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552, top 0 of 95,597 (6732981, r02) |
+| slice setup / hold, sign-off, SS TT FF | no violation | +12.3 / +8.5 ps (0cbe5d5, s12) | +12.3 / +8.5 ps (0cbe5d5, s12) |
+| top setup / hold, sign-off | no violation | +9.6 ps (SS, func) / +6.4 ps (FF) (afdcedf, t62) | +2.8 ps (SS, func) / +4.6 ps (FF) (0cbe5d5, e04, slack group) |
+| top setup / hold, the layout tool's routed or late change stage on sign-off's extraction | no violation | +9.03 / +6.26 ps (afdcedf, t62) | +3.08 / +4.57 ps (0cbe5d5, e04) |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +8.5 ps (SS, func), hold +6.5 ps (FF); with the ports, hold +3.5 ps (FF) (0cbe5d5, t62) | setup +1.4 ps (SS, func), hold +4.6 ps (FF); with the ports, hold +3.7 ps (FF) (0cbe5d5, e04) |
+| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps (0cbe5d5, s12) | 23.1 ps, 25.3 ps (6732981, r02) |
+| top port skew, registers on port paths from their mean | 37 ps at most | 25.0 ps (afdcedf, t62) | 25.0 ps (0cbe5d5, e04) |
+| router violations | none | slice 0 (0cbe5d5, s12), top 0 (afdcedf, t62) | slice 0 (0cbe5d5, s12), top 0 (0cbe5d5, e04) |
+| top slew at every pin | 320 ps at most | no pin over at any corner (afdcedf, t62) | no pin over at any corner (0cbe5d5, e04, electrical group) |
+| global route overflow before detailed routing | none | slice 0 (s07); top 3,486 tracks, all within the router's reserve (afdcedf, t62; 6,170 in t43 to t60), **open** | changed nets routed incrementally, 0 overflow after the last round (0cbe5d5, e04) |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.4% (0cbe5d5, t62) | slice 9.1%, top 25.6% (0cbe5d5, e04) |
+| DRC and LVS | no class of error beyond a stock block's | top LVS pass, DRC pass (628 of 3,139 windows) (afdcedf, t62); slice DRC (92 of 459 windows) and LVS pass (0cbe5d5, s12) | slice DRC and LVS pass (0cbe5d5, s12); top LVS pass (0cbe5d5, e04), DRC not run on e04 |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (0cbe5d5, s12), top 1.32% (afdcedf, t62) | slice 0.70%, top 1.39% on release 1.0's layouts (6732981, r02); not run on e04 |
+| power, sign-off's workload at TT | no target | slice 129.4 mW (0cbe5d5, s12); top 679.5 mW on release 1.0's layout (6732981, r02), since t62's figure leaves the slices out (see above) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (0cbe5d5, t62) | slice 8 of 8, top 40 of 40 (0cbe5d5, e04) |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels (0cbe5d5, t62) | pass at both levels (0cbe5d5, e04) |
+| cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552 (0cbe5d5, s12), top 0 of 94,330 (0cbe5d5, e04) |
 
 ## Status
 
@@ -99,16 +107,20 @@ placement, clock trees, routing, fill and GDS of both levels, the slice's
 routed abstract used at the top, equivalence of the layout netlists, both
 late changes as scripted stages, the hand-off views, the integration notes,
 the floorplan, reset, scan and route checks, the slice's outline as a locked
-goal, the whole sign-off of all four configurations at the release bars
-from one `make signoff` on a clean checkout, and release 1.0.
+goal, and release 1.0.
 
-Open: the one item in `signoff/pending`, the top's global route overflow
-(6,170 tracks before detailed routing, all within the router's reserve;
-detailed routing finishes with no violation). Three attempts at it and the
-first iteration of a fourth (the activation store in two halves beside
-their SRAMs, run t61: 717 tracks at the same band height, RTL kept as a
-patch in `runs/`) did not clear it, and the top stays on the signed-off
-base.
+Open:
+
+- Sign-off of the head of `main`: `make signoff` from a clean checkout,
+  with both tops' whole runs after the slices' own (the table in
+  Revisions and sign-off says what ran).
+- The one item in `signoff/pending`, the top's global route overflow
+  (3,486 tracks before detailed routing in run t62, all within the
+  router's reserve; detailed routing finishes with no violation). Three
+  attempts at it and the first iteration of a fourth (the activation
+  store in two halves beside their SRAMs, run t61: 717 tracks, RTL kept as
+  `runs/t61_act_store_halves.patch`, which applies at commit d122045) did
+  not clear it.
 
 Notes on the figures:
 
@@ -117,32 +129,33 @@ Notes on the figures:
   (`runs/t52_top_reference_view.rst`); the top's route check therefore
   reads the figures that the routed stage takes on sign-off's extractor
   (`5_2_reference.json`, see `tools/README.rst`). Late change 2 ends by
-  swapping the cells of its last late paths to their SLVT twins on
-  sign-off's extraction, which moves no cell or wire (run e03).
-- Setup and hold of the top are thin in both revisions, on the activation
-  store's input paths: +3.3 and +4.9 ps in the base, +1.3 and +1.7 ps with
-  the late changes. Late change 2 had cost those paths slack before its
-  swaps (-12.6 ps in run e02); why was not traced.
-- Flat timing judges paths between registers. With the ports included it
-  reads -0.7 ps of hold at FF on four inputs of the activation store in
-  the base (`s_axis_act_tdata[21]` to `u_act_store.g_write[1].data[21]`)
-  and -4.8 ps with the late changes, where sign-off reads +4.9 and +1.7 ps
-  on the same ends: the port budgets count from the mean clock arrival of
-  the session's registers, and the flat session counts the slices'
-  registers too (`doc/integration.rst`).
+  swapping the cells of its last late paths to their SLVT twins and then
+  repairing setup to a 2 ps margin, each on sign-off's extraction (run
+  e04).
+- The changed top's setup (+2.8 ps in the slack group) is thin, at
+  `g_rx[3].u_rx.err_slot_owner`, whose paths run from the arbiters through
+  the change's new pick 170 um east to stack 3's receive logic and back.
+- Flat timing with the ports included now reads positive hold at FF in
+  both revisions (+3.5 and +3.7 ps); on release 1.0's layouts it read -0.7
+  and -4.8 ps, where sign-off read +4.9 and +1.7 ps
+  (`doc/integration.rst`).
 - Of the mutants that survive sign-off's draw, five only change clock
-  gating (top 11, 21 and 99, slice 8 and 92). The specification says when
-  each clock gate must be open and when off (section Clock gating), and
-  `make bench` checks every gate against it on the RTL and catches all
-  five, each shown by applying the mutant by hand. Sign-off's own draw
-  cannot count them, because its design check refuses a bench that reaches
-  inside the design, so those checks stand behind a define that only
-  `make bench` sets. Slice mutant 9 is caught by the slice's own bench
-  (`tb/wse_slice_tb.sv`), which cuts a tile short with the next beat 0 in
-  every slot; the top's ports never do that, and at the release bars an
-  extra bench does not count, so it survives there. Slice mutant 98 cannot
-  be shown: a flush resets the activation FIFO's pointers, so the beat
-  pushed during it is always overwritten before any read.
+  gating (top 11, 21 and 100, slice 8 and 92; the top's 100 is release
+  1.0's 99, numbered one later since the store gained a register). The
+  specification says when each clock gate must be open and when off
+  (section Clock gating), and `make bench` checks every gate against it on
+  the RTL and catches all five, each shown by applying the mutant by hand
+  on release 1.0's RTL. Sign-off's own draw cannot count them, because its
+  design check refuses a bench that reaches inside the design, so those
+  checks stand behind a define that only `make bench` sets. Slice mutant 9
+  is caught by the slice's own bench (`tb/wse_slice_tb.sv`), which cuts a
+  tile short with the next beat 0 in every slot; the top's ports never do
+  that, and at the release bars an extra bench does not count, so it
+  survives there. Slice mutant 98 cannot be shown: a flush resets the
+  activation FIFO's pointers, so the beat pushed during it is always
+  overwritten before any read.
+- The sign-off command takes at most 12 bench runs, so the cut-load cases
+  run at the end of the `jobs` run (`+test=abort_load` runs them alone).
 - Both revisions read version 0x01 in the ID register, so software cannot
   tell them apart.
 - The SRAM model is typical only, so paths that touch the SRAMs and their
@@ -151,10 +164,12 @@ Notes on the figures:
 
 ## RTL freeze
 
-The RTL is frozen as of commit 385c0f6, its last change (the assertions'
-hold-off until a reset has been seen). After it, an RTL change needs a
-reason from a report, a review or a failing test. The outlines that join the
-limits at freeze are:
+The RTL is frozen as of commit 385c0f6 (the assertions' hold-off until a
+reset has been seen). After it, an RTL change needs a reason from a
+report, a review or a failing test. One change has been made since: the
+activation store's drop of a load that an abort cuts (commit 8c9a30c),
+for the failing cases of the bench's `jobs` run. The outlines that join
+the limits at freeze are unchanged:
 
 | level | die width | die height | die area |
 |---|---|---|---|
@@ -168,30 +183,28 @@ applied by `make` to a copy of the tree, so that `rtl/` stays the base
 that `make` rebuilds. Its stage starts from the level's routed base,
 changes it into the newly synthesized netlist with the clock tree, pins
 and outline frozen, and writes the level's final views under
-`build/eco/NAME/final`. The cells moved are counted against sign-off's
-placed cells (standard cells, taps, SRAMs and slices, without fillers).
+`build/eco/NAME/final`. The top's stage first gives the slices the
+changed slice's own abstract and routes again any top net within spacing
+of the changed slice's metal (none in run e04).
 
-| change | level | added | removed | resized | moved | nets rerouted | flops added (leaf, chain) | equivalence | sign-off |
-|---|---|---|---|---|---|---|---|---|---|
-| 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 681 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved | SIGNOFF PASS (29 groups) |
-| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 230 | 61 | 117 (SLVT twins) | 0 of 95,597 | 2,258 | 12 (ungated `clk` beside each arbiter; chain 35) | proved | SIGNOFF PASS (30 groups) |
+| change | level | added | removed | resized | moved | flops added (leaf, chain) | equivalence | sign-off |
+|---|---|---|---|---|---|---|---|---|
+| 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved (0cbe5d5) | SIGNOFF PASS (29 groups, s12) |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 236 | 53 | 128 | 0 of 94,330 | 12 (ungated `clk` beside each arbiter; chain 35) | proved (0cbe5d5) | the layout's groups pass (e04); whole run not yet |
 
-The figures come from each change's sign-off configuration (frozen check),
-runs e01 and e03. A CI run of commit d57f233 on a clean clone with an empty
-home folder passed in 53 min 44 s; it rebuilt both levels and both changes,
-and its changed layouts equal those of runs e01 and e02 byte for byte
-(run e03's layout of change 2 came after it). Change 1's bench adds exact ties with even and odd significands,
-a carry into the exponent, rounding up to and past the largest finite
-value and the flush boundary to the numerics run, and checks every row
-against the model's nearest-even setting; on the base RTL 10 of the 12
-runs fail. Change 2's bench has all four ports contend for one slice in
-the `ooo` run and checks that each wins in turn, none waiting behind more
-than three tiles of others, also after an abort; `make eco-bench
-ECO=top_round_robin` passes 12 of 12 with 9.000 cycles per tile and 32
-per slice tile, and the base RTL fails it. The message model with a
-round-robin pointer per slice passes in 3,994,490 states, and its new
-known-bad rule (fixed priority) fails the wait check (`doc/protocol_models.rst`
-in the changed tree).
+The figures come from each change's frozen check in sign-off (runs s12
+and e04): 681 nets rerouted by change 1 and 2,182 by change 2. Change 1's bench adds exact ties with even
+and odd significands, a carry into the exponent, rounding up to and past
+the largest finite value and the flush boundary to the numerics run, and
+checks every row against the model's nearest-even setting; on the base
+RTL 10 of the 12 runs fail. Change 2's bench has all four ports contend
+for one slice in the `ooo` run and checks that each wins in turn, none
+waiting behind more than three tiles of others, also after an abort;
+`make eco-bench ECO=top_round_robin` passed 12 of 12 with 9.000 cycles
+per tile and 32 per slice tile at release 1.0, and the base RTL fails it.
+The message model with a round-robin pointer per slice passes in
+3,994,490 states, and its new known-bad rule (fixed priority) fails the
+wait check (`doc/protocol_models.rst` in the changed tree).
 
 ## Using the repository
 
