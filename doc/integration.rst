@@ -181,18 +181,14 @@ has been analysed. Dynamic drop was not analysed.
      - figure
      - source
    * - ``wse``, whole block
-     - 679.5 mW
-     - run t60, not measured again on run t62's layout
+     - 681.2 mW
+     - run t62
    * - slices and SRAMs within it
      - 587.6 mW
-     - run t60, not measured again on run t62's layout
+     - run t62
    * - one ``wse_slice``
      - 129.4 mW
-     - run s11
-
-The sign-off of run t62 counted 163.8 mW for the top without its four
-slices, which is not the power of the block, so the block's figures are
-those of run t60's layout.
+     - runs s11 and s12
 
 Clocks
 ------

@@ -92,6 +92,12 @@ the power group counted the top without its four slices (163.8 mW against
 ``runs/signoff.csv`` were taken back out and are not recorded. The
 ``make signoff`` target runs the slices' sign-off before the tops'.
 
+Once both slices had passed their own runs in the same build folder (run
+s12), the levels and power groups alone were run again on this layout at
+commit 25a4b10 (``--only levels,power``): levels passed (1 of 1), and the
+block's power at sign-off's workload is 681.2 mW, of which the slices and
+SRAMs take 587.6 mW (679.5 mW in run t60).
+
 .. list-table::
    :header-rows: 1
 

@@ -53,7 +53,7 @@ working build, at the commits named:
 |---|---|
 | `signoff/wse_slice.toml` | SIGNOFF PASS, 28 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
 | `signoff/wse_slice_rne.toml` | SIGNOFF PASS, 29 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
-| `signoff/wse.toml` | whole run at commit afdcedf (run t62): 28 groups passed; `levels` failed, because no run of the slice's own had judged the slice's GDS in that build folder, and for the same reason its power figure (163.8 mW) leaves the four slices out |
+| `signoff/wse.toml` | whole run at commit afdcedf (run t62): 28 groups passed; `levels` failed, because no run of the slice's own had judged the slice's GDS in that build folder, and for the same reason its power figure (163.8 mW) left the four slices out; run afterwards with the slices' runs of s12 in place (commit 25a4b10), the levels group passes and the power group gives 681.2 mW |
 | `signoff/wse_round_robin.toml` | the groups that judge the layout and the change, at commit 0cbe5d5 (run e04): frozen, placement, routing, macros, LVS, clocks, electrical, slack, equivalence and RTL pass (setup +2.8 ps, hold +4.6 ps, port skew 25.0 ps); bench, mutants, gate-level runs, DRC, IR drop, power and levels were not run |
 
 `make signoff` from a clean checkout, which runs the slices before the
@@ -93,7 +93,7 @@ measured again (marked). A figure of a sign-off run is read from its
 | SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.4% (0cbe5d5, t62) | slice 9.1%, top 25.6% (0cbe5d5, e04) |
 | DRC and LVS | no class of error beyond a stock block's | top LVS pass, DRC pass (628 of 3,139 windows) (afdcedf, t62); slice DRC (92 of 459 windows) and LVS pass (0cbe5d5, s12) | slice DRC and LVS pass (0cbe5d5, s12); top LVS pass (0cbe5d5, e04), DRC not run on e04 |
 | static IR drop | slice 1.0%, top 1.5% | slice 0.70% (0cbe5d5, s12), top 1.32% (afdcedf, t62) | slice 0.70%, top 1.39% on release 1.0's layouts (6732981, r02); not run on e04 |
-| power, sign-off's workload at TT | no target | slice 129.4 mW (0cbe5d5, s12); top 679.5 mW on release 1.0's layout (6732981, r02), since t62's figure leaves the slices out (see above) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
+| power, sign-off's workload at TT | no target | slice 129.4 mW (0cbe5d5, s12); top 681.2 mW (25a4b10, t62, power group after run s12) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
 | scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (0cbe5d5, t62) | slice 8 of 8, top 40 of 40 (0cbe5d5, e04) |
 | reset of the final netlists, four-state | no control output unknown | pass at both levels (0cbe5d5, t62) | pass at both levels (0cbe5d5, e04) |
 | cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552 (0cbe5d5, s12), top 0 of 94,330 (0cbe5d5, e04) |
