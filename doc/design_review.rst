@@ -97,7 +97,8 @@ First review
      - The activation store's SRAMs stand west and east of the switch, off
        the crossing. Global route still overflowed at the crossing with a
        90 um band, so the band was raised to 117.2 um, sized from the
-       guides that cross the switch's sides.
+       guides that cross the switch's sides, and later to 142.2 um when the
+       switch's region took its input multiplexers (run t19).
      - top global-route congestion in runs t05 and t11
    * - DR-12
      - The slice outline ignored scan flops and would start at 61 to 63%.
@@ -181,5 +182,5 @@ Second review
      - medium
      - The top's SRAMs stand upright (R0, R180, MX or MY) at the band's west
        and east ends, which needs a band of at least about 90 um. The band
-       is now 117.2 um, set by the switch crossing (DR-11).
+       is now 142.2 um, set by the switch crossing (DR-11).
      - floorplan check of macro orientation

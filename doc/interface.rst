@@ -382,9 +382,9 @@ A register access across a core reset
    See *Tarim-WSE specification*, section Clocks and resets.
 
 An activation beat and a start in one cycle
-   A start that is accepted while a load is in progress is refused only if
-   ``REUSE`` is low. With ``REUSE`` high the load goes on into the inactive
-   buffer.
+   A start that arrives while a load is in progress is refused if ``REUSE``
+   is low, since no load has ended. With ``REUSE`` high it is accepted, and
+   the load goes on into the inactive buffer.
 
 An activation load and an abort
    A load whose first beat is taken before the abort lands, or in the cycle

@@ -5,8 +5,8 @@ Tarim-WSE is built in ASAP7 as two levels. The slice ``wse_slice`` is
 hardened once and placed four times in the top ``wse``, which holds the
 receive paths, the switch, the credit manager, the activation store, the
 result assembly and the register port. The floorplan, power grid, scan
-chains and clock plan below are those that the scripts build, and you run
-each step with the targets in `Building the layout`_.
+chains and clock plan below are those that the scripts build; the README's
+section Using the repository lists the make targets that run each step.
 
 Slice
 -----
