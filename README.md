@@ -46,57 +46,64 @@ clean checkout of it gave SIGNOFF PASS on all four configurations (run r02,
 Both tops were therefore laid out again: the base top from synthesis
 (run t62, `runs/t62_top_act_store_mend.rst`) and late change 2 on it
 (run e04, `runs/e04_top_round_robin_own_abstract.rst`). The slices'
-layouts are unchanged. Sign-off of the new layouts is not complete. In the
-working build, at the commits named:
+layouts are unchanged.
 
-| configuration | sign-off |
+The head of `main` is signed off: `make signoff` on a clean checkout of
+commit 98eee9f gave SIGNOFF PASS on all four configurations (run r03,
+`runs/r03_signoff_head.rst`, with the default `--record`), and `make
+checks` and `make checks-eco` passed. Later commits change only documents
+and records. Its final DEF files and netlists equal those of runs s12,
+t62 and e04 byte for byte.
+
+| configuration | sign-off at commit 98eee9f (run r03) |
 |---|---|
-| `signoff/wse_slice.toml` | SIGNOFF PASS, 28 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
-| `signoff/wse_slice_rne.toml` | SIGNOFF PASS, 29 groups, whole run at commit 0cbe5d5 (run s12); every figure equals release 1.0's in `runs/signoff.csv` |
-| `signoff/wse.toml` | whole run at commit afdcedf (run t62): 28 groups passed; `levels` failed, because no run of the slice's own had judged the slice's GDS in that build folder, and for the same reason its power figure (163.8 mW) left the four slices out; run afterwards with the slices' runs of s12 in place (commit 25a4b10), the levels group passes and the power group gives 681.2 mW |
-| `signoff/wse_round_robin.toml` | the groups that judge the layout and the change, at commit 0cbe5d5 (run e04): frozen, placement, routing, macros, LVS, clocks, electrical, slack, equivalence and RTL pass (setup +2.8 ps, hold +4.6 ps, port skew 25.0 ps); bench, mutants, gate-level runs, DRC, IR drop, power and levels were not run |
+| `signoff/wse_slice.toml` | SIGNOFF PASS, 28 groups |
+| `signoff/wse_slice_rne.toml` | SIGNOFF PASS, 29 groups |
+| `signoff/wse.toml` | SIGNOFF PASS, 29 groups |
+| `signoff/wse_round_robin.toml` | SIGNOFF PASS, 30 groups |
 
-`make signoff` from a clean checkout, which runs the slices before the
-tops and took 5 h 20 min for release 1.0, has not been run on these
-commits. Until it has, the head of `main` is not signed off.
+No release has been declared since 1.0: a release runs each configuration
+at the release bars (`make signoff SIGNOFF_FLAGS=--release`), which compares
+its figures with those that run r03 wrote to `runs/signoff.csv`, and that
+run has not been made on these commits.
 
 ## Targets and measured results
 
-Every figure names its commit and run. t62 and e04 are the layouts at the
-head of `main`; r02 is release 1.0's run, whose figures stand where a
-layout or RTL did not change since (the slices) or where a figure was not
-measured again (marked). A figure of a sign-off run is read from its
-`report.json`; the flat timing, scan, reset and SLVT figures come from
-`make checks` (base) and `make checks-eco` (changed revision).
+Every figure names its commit and run. t62 and e04 are the layouts of the
+tops at the head of `main`, and r03 is the sign-off of commit 98eee9f from
+a clean checkout, whose layouts equal those of s12, t62 and e04. A figure
+of a sign-off run is read from its `report.json`; the flat timing, scan,
+reset and SLVT figures come from `make checks` (base) and `make
+checks-eco` (changed revision) at the end of run r03.
 
 | target | goal | base revision | changed revision |
 |---|---|---|---|
-| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 (afdcedf, t62) | 9.000 (6732981, r02; not measured again) |
-| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 (afdcedf, t62) | 32.000 (6732981, r02; not measured again) |
-| sign-off bench items | all pass | top 16 of 16 (afdcedf, t62); slice 15 of 15 (0cbe5d5, s12) | slice 15 of 15, top 16 of 16 (6732981, r02; not run again) |
-| bench runs outside sign-off | all pass | 12 of 12 in the simulator with the clock gate checks (0cbe5d5, `make bench-sim`) | the `jobs`, `numerics` and `ooo` runs of each change's tree in the simulator with the clock gate checks (0cbe5d5); 12 of 12 of each in Verilator (6732981, r02) |
-| gate-level runs, three random starts and all ones | all pass | top 24 of 24 (afdcedf, t62); slice 24 of 24 (0cbe5d5, s12) | 24 of 24 at each level (6732981, r02; not run again) |
-| line and branch coverage | 90% | top 99.84% and 99.34% (afdcedf, t62); slice 99.70% and 99.56% (0cbe5d5, s12) | slice 99.70% and 99.57%, top 99.84% and 99.35% (6732981, r02) |
-| mutants caught, all / control | 26 of 30 and 14 of 20 | top 28 and 19 (afdcedf, t62); slice 29 and 18 (0cbe5d5, s12; 28 at the release bars, where the slice's own bench does not count) | slice 28 and 18, top 28 and 19 (6732981, r02) |
-| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis (6732981, r02; RTL unchanged) | 76,911 after synthesis of the changed RTL (6732981, r02) |
-| top's own cells | planned 42,000 (ceiling 56,000) | 41,498 after synthesis (afdcedf, t62) | 39,647 after synthesis of the changed RTL (0cbe5d5, e04, synthesis log) |
+| block throughput (`bench_cycles_per_tile`) | 9.0 cycles per tile at most | 9.000 (98eee9f, r03) | 9.000 (98eee9f, r03) |
+| slice burst (`bench_slice_tile_cycles`) | 32 cycles at most | 32.000 (98eee9f, r03) | 32.000 (98eee9f, r03) |
+| sign-off bench items | all pass | top 16 of 16, slice 15 of 15 (98eee9f, r03) | top 16 of 16, slice 15 of 15 (98eee9f, r03) |
+| bench runs outside sign-off | all pass | 12 of 12 in Verilator with the clock gate checks (98eee9f, `make bench`, beside r03); 12 of 12 in the simulator with them (0cbe5d5, `make bench-sim`) | late change 2's tree: 12 of 12 in Verilator (98eee9f, `make eco-bench`, beside r03); late change 1's tree: the `jobs`, `numerics` and `ooo` runs in the simulator with the clock gate checks (0cbe5d5), 12 of 12 in Verilator (6732981, r02) |
+| gate-level runs, three random starts and all ones | all pass | top 24 of 24, slice 24 of 24 (98eee9f, r03) | top 24 of 24, slice 24 of 24 (98eee9f, r03) |
+| line and branch coverage | 90% | top 99.84% and 99.34%, slice 99.70% and 99.56% (98eee9f, r03) | top 99.84% and 99.35%, slice 99.70% and 99.57% (98eee9f, r03) |
+| mutants caught, all / control | 26 of 30 and 14 of 20 | top 28 and 19, slice 29 and 18 (98eee9f, r03; the slice 28 at the release bars, where the slice's own bench does not count) | top 28 and 19, slice 28 and 18 (98eee9f, r03) |
+| slice cells | about 72,000 (ceiling 144,000) | 78,444 after synthesis (98eee9f, r03) | 76,911 after synthesis of the changed RTL (98eee9f, r03) |
+| top's own cells | planned 42,000 (ceiling 56,000) | 41,498 after synthesis (98eee9f, r03) | 39,635 after synthesis of the changed RTL (98eee9f, r03) |
 | placed setup slack, slow corner | -37 ps or better | slice +16.1 ps (s05); top +24.2 ps on the uncorrected views (t20), -135.8 ps on the corrected views with ideal clocks (t32) | not placed again: a late change places only its new cells on the routed base |
-| slice setup / hold, sign-off, SS TT FF | no violation | +12.3 / +8.5 ps (0cbe5d5, s12) | +12.3 / +8.5 ps (0cbe5d5, s12) |
-| top setup / hold, sign-off | no violation | +9.6 ps (SS, func) / +6.4 ps (FF) (afdcedf, t62) | +2.8 ps (SS, func) / +4.6 ps (FF) (0cbe5d5, e04, slack group) |
+| slice setup / hold, sign-off, SS TT FF | no violation | +12.3 / +8.5 ps (98eee9f, r03) | +12.3 / +8.5 ps (98eee9f, r03) |
+| top setup / hold, sign-off | no violation | +9.6 ps (SS, func) / +6.4 ps (FF) (98eee9f, r03) | +2.8 ps (SS, func) / +4.6 ps (FF) (98eee9f, r03) |
 | top setup / hold, the layout tool's routed or late change stage on sign-off's extraction | no violation | +9.03 / +6.26 ps (afdcedf, t62) | +3.08 / +4.57 ps (0cbe5d5, e04) |
-| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +8.5 ps (SS, func), hold +6.5 ps (FF); with the ports, hold +3.5 ps (FF) (0cbe5d5, t62) | setup +1.4 ps (SS, func), hold +4.6 ps (FF); with the ports, hold +3.7 ps (FF) (0cbe5d5, e04) |
-| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps (0cbe5d5, s12) | 23.1 ps, 25.3 ps (6732981, r02) |
-| top port skew, registers on port paths from their mean | 37 ps at most | 25.0 ps (afdcedf, t62) | 25.0 ps (0cbe5d5, e04) |
-| router violations | none | slice 0 (0cbe5d5, s12), top 0 (afdcedf, t62) | slice 0 (0cbe5d5, s12), top 0 (0cbe5d5, e04) |
-| top slew at every pin | 320 ps at most | no pin over at any corner (afdcedf, t62) | no pin over at any corner (0cbe5d5, e04, electrical group) |
+| flat timing between registers across the levels, SS and FF, both modes | no violation | setup +8.5 ps (SS, func), hold +6.5 ps (FF); with the ports, hold +3.5 ps (FF) (98eee9f, r03) | setup +1.4 ps (SS, func), hold +4.6 ps (FF); with the ports, hold +3.7 ps (FF) (98eee9f, r03) |
+| slice clock skew, clock pin slew at TT | slew 60 ps at most | 23.2 ps, 25.3 ps (98eee9f, r03) | 23.1 ps, 25.3 ps (98eee9f, r03) |
+| top port skew, registers on port paths from their mean | 37 ps at most | 25.0 ps (98eee9f, r03) | 25.0 ps (98eee9f, r03) |
+| router violations | none | slice 0, top 0 (98eee9f, r03) | slice 0, top 0 (98eee9f, r03) |
+| top slew at every pin | 320 ps at most | no pin over at any corner (98eee9f, r03) | no pin over at any corner (98eee9f, r03) |
 | global route overflow before detailed routing | none | slice 0 (s07); top 3,486 tracks, all within the router's reserve (afdcedf, t62; 6,170 in t43 to t60), **open** | changed nets routed incrementally, 0 overflow after the last round (0cbe5d5, e04) |
-| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.4% (0cbe5d5, t62) | slice 9.1%, top 25.6% (0cbe5d5, e04) |
-| DRC and LVS | no class of error beyond a stock block's | top LVS pass, DRC pass (628 of 3,139 windows) (afdcedf, t62); slice DRC (92 of 459 windows) and LVS pass (0cbe5d5, s12) | slice DRC and LVS pass (0cbe5d5, s12); top LVS pass (0cbe5d5, e04), DRC not run on e04 |
-| static IR drop | slice 1.0%, top 1.5% | slice 0.70% (0cbe5d5, s12), top 1.32% (afdcedf, t62) | slice 0.70%, top 1.39% on release 1.0's layouts (6732981, r02); not run on e04 |
-| power, sign-off's workload at TT | no target | slice 129.4 mW (0cbe5d5, s12); top 681.2 mW (25a4b10, t62, power group after run s12) | slice 129.4 mW, top 679.9 mW (6732981, r02) |
-| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (0cbe5d5, t62) | slice 8 of 8, top 40 of 40 (0cbe5d5, e04) |
-| reset of the final netlists, four-state | no control output unknown | pass at both levels (0cbe5d5, t62) | pass at both levels (0cbe5d5, e04) |
-| cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552 (0cbe5d5, s12), top 0 of 94,330 (0cbe5d5, e04) |
+| SLVT share of the final layouts | 35% of cells at most | slice 8.9%, top 25.4% (98eee9f, r03) | slice 9.1%, top 25.6% (98eee9f, r03) |
+| DRC and LVS | no class of error beyond a stock block's | DRC pass (top 628 of 3,139 windows, slice 92 of 459), LVS pass, both levels (98eee9f, r03) | DRC pass (same windows) and LVS pass, both levels (98eee9f, r03) |
+| static IR drop | slice 1.0%, top 1.5% | slice 0.70%, top 1.32% (98eee9f, r03) | slice 0.70%, top 1.32% (98eee9f, r03) |
+| power, sign-off's workload at TT | no target | slice 129.4 mW, top 681.2 mW (98eee9f, r03) | slice 129.4 mW, top 681.6 mW (98eee9f, r03) |
+| scan shift through every chain of the final netlists | all chains shift | slice 8 of 8, top 40 of 40 (98eee9f, r03) | slice 8 of 8, top 40 of 40 (98eee9f, r03) |
+| reset of the final netlists, four-state | no control output unknown | pass at both levels (98eee9f, r03) | pass at both levels (98eee9f, r03) |
+| cells moved by a late change | 1% of the placed cells | (none) | slice 0 of 91,552, top 0 of 94,330 (98eee9f, r03) |
 
 ## Status
 
@@ -107,13 +114,11 @@ placement, clock trees, routing, fill and GDS of both levels, the slice's
 routed abstract used at the top, equivalence of the layout netlists, both
 late changes as scripted stages, the hand-off views, the integration notes,
 the floorplan, reset, scan and route checks, the slice's outline as a locked
-goal, and release 1.0.
+goal, release 1.0, and the sign-off of the head of `main` from a clean
+checkout (run r03).
 
 Open:
 
-- Sign-off of the head of `main`: `make signoff` from a clean checkout,
-  with both tops' whole runs after the slices' own (the table in
-  Revisions and sign-off says what ran).
 - The one item in `signoff/pending`, the top's global route overflow
   (3,486 tracks before detailed routing in run t62, all within the
   router's reserve; detailed routing finishes with no violation). Three
@@ -189,11 +194,11 @@ of the changed slice's metal (none in run e04).
 
 | change | level | added | removed | resized | moved | flops added (leaf, chain) | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|
-| 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved (0cbe5d5) | SIGNOFF PASS (29 groups, s12) |
-| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 236 | 53 | 128 | 0 of 94,330 | 12 (ungated `clk` beside each arbiter; chain 35) | proved (0cbe5d5) | the layout's groups pass (e04); whole run not yet |
+| 1, round to nearest even (`eco/slice_rne`) | `wse_slice` | 453 | 43 | 0 | 0 of 91,552 | 3 (`u_datapath.u_accum_clock_gate`; chains 2, 3) | proved (98eee9f, r03) | SIGNOFF PASS (29 groups, r03) |
+| 2, round-robin per slice (`eco/top_round_robin`) | `wse` | 236 | 53 | 128 | 0 of 94,330 | 12 (ungated `clk` beside each arbiter; chain 35) | proved (98eee9f, r03) | SIGNOFF PASS (30 groups, r03) |
 
-The figures come from each change's frozen check in sign-off (runs s12
-and e04): 681 nets rerouted by change 1 and 2,182 by change 2. Change 1's bench adds exact ties with even
+The figures come from each change's frozen check in sign-off (run r03):
+681 nets rerouted by change 1 and 2,182 by change 2. Change 1's bench adds exact ties with even
 and odd significands, a carry into the exponent, rounding up to and past
 the largest finite value and the flush boundary to the numerics run, and
 checks every row against the model's nearest-even setting; on the base
@@ -201,7 +206,7 @@ RTL 10 of the 12 runs fail. Change 2's bench has all four ports contend
 for one slice in the `ooo` run and checks that each wins in turn, none
 waiting behind more than three tiles of others, also after an abort;
 `make eco-bench ECO=top_round_robin` passed 12 of 12 with 9.000 cycles
-per tile and 32 per slice tile at release 1.0, and the base RTL fails it.
+per tile and 32 per slice tile at commit 98eee9f, and the base RTL fails it.
 The message model with a round-robin pointer per slice passes in
 3,994,490 states, and its new known-bad rule (fixed priority) fails the
 wait check (`doc/protocol_models.rst` in the changed tree).
