@@ -16,8 +16,10 @@ before the layout is routed.
 Running the check
 -----------------
 
-The check reads the DEF that the flow writes from the placed stage, so you
-make that first:
+The check reads the DEF in each level's ``final`` folder. ``make
+final-wse_slice`` and ``make final-wse`` write it from the placed stage,
+and ``make flow`` writes it from the routed layout at its end; ``make
+checks`` runs the check on the routed layouts:
 
 .. code-block:: sh
 
@@ -151,17 +153,19 @@ Top checks
        flop on the way, and chains 32 to 39 run through the top's own flops,
        which are all on a chain
 
-Results on the placed design
+Results on the final layouts
 ----------------------------
 
-These are the result lines on the DEFs written from the placed stage
-(``3_place``) of both levels.
+These are the result lines on the routed layouts of runs s12 (slice) and
+t62 (top) at commit 98eee9f, in the working build, whose final DEF files
+equal those that ``make signoff`` rebuilt from a clean checkout of that
+commit (run r03).
 
 .. code-block:: text
 
    PASS  outline aspect         1.586 height over width (1.5 to 1.7)
    PASS  die                    168.912 x 267.840 um (settings 168.912 x 267.840 um)
-   INFO  placed utilization     43.6%, 82498 cells of 13996 um2 on 32101 um2 of core outside the SRAM halos
+   INFO  placed utilization     47.4%, 91142 cells of 15214 um2 on 32101 um2 of core outside the SRAM halos
    PASS  starting utilization   56.4%, 78452 cells of 25237 um2 on 44771 um2 of core (54% to 58%)
    PASS  SRAM count             8 (target 8)
    PASS  SRAM orientation       all R0
@@ -170,56 +174,47 @@ These are the result lines on the DEFs written from the placed stage
    PASS  SRAM keep-outs         0 cells within 1.08 um beside or 0.54 um above and below an SRAM
    PASS  pin sides              721 of 721 signal pins on the north edge on M5
    PASS  routing layers         MAX_ROUTING_LAYER M6 (target M6), settings above M6: none
-   FAIL  M6 free tracks         0 of 4185 tracks left free (target 1395), 1 patterns at 0.064 um, 0 tracks missing, 0 off the pitch
+   PASS  M6 free tracks         1395 of 4185 tracks left free (target 1395), 2 patterns at 0.192 um, 0 tracks missing, 0 off the pitch
    PASS  M6 supply              27334 M6 supply shapes, 0 on a free track
    PASS  scan chains            8 chains of 2889 to 2890 flops, 23113 of 23113 scan flops on them
-   floorplan check wse_slice: 12 passed, 1 failed
+   PASS  supply pins            0 of 435152 supply pins off their supply net
+   floorplan check wse_slice: 14 passed, 0 failed
 
 .. code-block:: text
 
-   PASS  die                    723.648 x 368.280 um (derived 723.648 x 368.280 um)
+   PASS  die                    723.648 x 420.390 um (derived 723.648 x 420.390 um)
    PASS  slice row              4 slices, channels 6.000/12.000/12.000/12.000/6.000 um (ends 6.0, at most 12.0 between)
-   PASS  strip and band         strip 10.240 um (setting 10.240), band 90.200 um (setting 90.000, up to a row more)
+   PASS  strip and band         strip 10.240 um (setting 10.240), band 142.310 um (setting 142.200, up to a row more)
    PASS  M6 over slices         free tracks on the top's tracks, 0 slice M6 blockages on them, 0 top M6 supply wires over a slice, 0 of 138880 cuts over the slices on a free track
    PASS  SRAM count             8 (target 8)
    PASS  SRAM orientation       all upright (MY/R0)
    PASS  SRAM ends              4 west and 4 east in the outer 25% of the band
-   PASS  SRAMs off the centre   nearest SRAM 263.3 um from the centre line, switch region 50.0 um each side
+   PASS  SRAMs off the centre   nearest SRAM 263.3 um from the centre line, switch region 80.0 um each side
    PASS  pin sides              2144 stack pins under their slice on the south edge, 696 on the north edge
    PASS  routing layers         MAX_ROUTING_LAYER M7 (target M7), settings above M7: none
-   PASS  scan chains            32 through the slices, 8 of the top's own with 67 to 2821 flops, 19809 of 19809 top scan flops on them
-   floorplan check wse: 11 passed, 0 failed
-
-The slice fails on its M6 tracks. Its DEF has one M6 pattern at the full
-0.064 um pitch, so no track is left free, although ``flow/scripts/slice_tracks.tcl``
-makes the two patterns at 0.192 um. The slice's floorplan log shows that
-the platform's own track script ran instead, because the platform settings
-set ``MAKE_TRACKS`` after the design's settings and override it. The supply
-wires still keep off the free tracks, and the slice LEF still leaves them
-unblocked, so the top passes. Once the slice is routed, however, its router
-may use the tracks that the abstract leaves open for the top. This miss
-stands until the slice is placed again with its own tracks. A DEF copy with
-only the two M6 patterns changed passes all 13 checks.
+   PASS  scan chains            32 through the slices, 8 of the top's own with 67 to 2821 flops, 19810 of 19810 top scan flops on them
+   PASS  supply pins            0 of 971524 supply pins off their supply net
+   floorplan check wse: 12 passed, 0 failed
 
 Failing on a bad input
 ----------------------
 
-Each level's check was run once on a copy of its DEF in ``build/fpcheck/``
-with one fault put in by hand. No broken file is kept in the repository.
+Each level's check was run once on a copy of its final DEF in
+``build/fpcheck/`` with one fault put in by hand. No broken file is kept in
+the repository.
 
 For the slice, SRAM 2 of bank group 0 was turned to R90 (``W`` in the DEF's
 COMPONENTS) and the check was run with
 ``make floorplan-check-slice CHECK_SLICE_DEF=build/fpcheck/slice_sram_r90.def``.
-The turned SRAM fails four checks, and the track miss above remains:
+The turned SRAM fails four checks:
 
 .. code-block:: text
 
    FAIL  SRAM orientation       turned: u_rob.g_group[0].g_block[2].u_sram.u_ram R90
    FAIL  SRAM columns           u_rob.g_group[0].g_block[2].u_sram.u_ram outside column 2
    FAIL  SRAM overlap           u_rob.g_group[0].g_block[2].u_sram.u_ram crosses the core edge, u_rob.g_group[0].g_block[2].u_sram.u_ram overlaps u_rob.g_group[0].g_block[3].u_sram.u_ram
-   FAIL  SRAM keep-outs         1585 cells within 1.08 um beside or 0.54 um above and below an SRAM, such as PHY_EDGE_ROW_644_4_Left_2856
-   FAIL  M6 free tracks         0 of 4185 tracks left free (target 1395), 1 patterns at 0.064 um, 0 tracks missing, 0 off the pitch
-   floorplan check wse_slice: 8 passed, 5 failed
+   FAIL  SRAM keep-outs         3321 cells within 1.08 um beside or 0.54 um above and below an SRAM, such as FILLER_644_2353
+   floorplan check wse_slice: 10 passed, 4 failed
 
 For the top, ``csr_ack`` was moved from the north edge to the south edge
 (y = 0.144 um) and the check was run with
@@ -228,20 +223,20 @@ For the top, ``csr_ack`` was moved from the north edge to the south edge
 .. code-block:: text
 
    FAIL  pin sides              2144 stack pins under their slice on the south edge, 695 on the north edge, 1 astray such as csr_ack
-   floorplan check wse: 10 passed, 1 failed
+   floorplan check wse: 11 passed, 1 failed
 
 Both runs ended with make's error and a non-zero exit.
 
-The supply check was added later. With the slice's VDD joined to one cell
-alone in place of every cell (``( * VDD )`` cut to ``( _102501_ VDD )`` in a
-copy of the placed DEF), it failed:
+The supply check was run on a copy of an earlier placed DEF of the slice,
+with the slice's VDD joined to one cell alone in place of every cell
+(``( * VDD )`` cut to ``( _102501_ VDD )``), and it failed:
 
 .. code-block:: text
 
    FAIL  supply pins            89565 of 179132 supply pins off their supply net, such as PHY_EDGE_ROW_0_Left_4780/VDD
    floorplan check wse_slice: 13 passed, 1 failed
- In the same way, a
-VDD M6 wire of the slice moved onto a free track, a VIA67 cut at the top
+
+In the same way, a VDD M6 wire of the slice moved onto a free track, a VIA67 cut at the top
 moved onto a slice's free track, an M6 blockage added to the slice LEF over a
 free track, a chain cut at one scan input, a missing DEF and a setting that
 is not a number each failed their check.
