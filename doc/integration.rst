@@ -601,30 +601,28 @@ tell them apart.
      - SIGNOFF PASS
      - +12.3 ps
      - +8.5 ps
-     - runs s11 and s12
+     - runs s11, s12 and r03
    * - ``wse_slice``, ECO
      - SIGNOFF PASS
      - +12.3 ps
      - +8.5 ps
-     - runs e01 and s12
+     - runs e01, s12 and r03
    * - ``wse``, base
-     - every group passes but the levels group
+     - SIGNOFF PASS
      - +9.6 ps
      - +6.4 ps
-     - run t62
+     - runs t62 and r03
    * - ``wse``, ECO, on the changed slice's own abstract
-     - the groups that judge the layout and the change pass
+     - SIGNOFF PASS
      - +2.8 ps
      - +4.6 ps
-     - run e04
+     - runs e04 and r03
 
-The levels group of run t62 failed only because that build held no
-sign-off run of the slice itself, whose layout is that of run s11 (run s12
-then signed the rebuilt slices off again). Run e04 ran sign-off's frozen,
-placement, routing, macros, LVS, clocks, electrical, slack, equivalence and
-RTL groups, which pass, with 25.0 ps of port skew; its IR drop, power and
-DRC were not measured, and the figures that run e03 gave for them stood on
-the base top of run t60.
+Run r03 is ``make signoff`` from a clean checkout of commit 98eee9f: it
+rebuilt all four layouts, equal to those of the runs named, and signed
+them off one after the other, the slices first. The tops' port skew is
+25.0 ps in both revisions, their static IR drop 1.32% and their power on
+sign-off's workload 681.2 mW (base) and 681.6 mW (ECO).
 
 Hand-off views
 --------------

@@ -725,8 +725,8 @@ them to 1% as a goal.
      - proved (40 s)
      - proved (13 s)
    * - sign-off
-     - SIGNOFF PASS, setup +12.3 ps, hold +8.5 ps
-     - the layout's groups pass (no whole run yet), setup +2.8 ps, hold +4.6 ps
+     - SIGNOFF PASS (run r03), setup +12.3 ps, hold +8.5 ps
+     - SIGNOFF PASS (run r03), setup +2.8 ps, hold +4.6 ps
 
 The round-robin change needs one step more. Its netlist changes the
 function of the select nets that the 2,048 switch multiplexers read, and
